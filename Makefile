@@ -1,0 +1,46 @@
+# Kainji-EQ build and checks
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/kainji_eq.toml
+
+.PHONY: all test model-check cases cases-check unit bench mutants early layout-check signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# reference model
+model-check:
+	$(PYTHON) tests/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+# unit benches
+unit:
+	sh tests/unit/run_idle.sh $(BUILD)/unit
+
+# sign-off groups
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/kainji_eq/place.odb --out $(BUILD)/signoff-early
+
+layout-check: place
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/kainji_eq
+
+# the command that CI runs
+test: model-check cases-check unit bench mutants early layout-check
+
+clean:
+	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit

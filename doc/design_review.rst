@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, and again later from the requirements and
+the plan alone. Each row gives the failing case, its severity, the fix (or
+the reason for none) and the test or run that covers it. Bench runs are named
+by their ``+test=`` value; their cases are in ``tests/cases/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Delay-line read data captured one clock after the read but consumed
+       one advancing cycle later: with valid 1, 1, 0, 1 one word is lost and
+       the next taken twice, so a delimiter or last word can vanish.
+     - serious
+     - In the cycle after a read the next stage takes the macro output;
+       otherwise a hold register that was loaded when the data was not
+       consumed.
+     - ``gaps``, ``workload`` (word-by-word comparison with the model)
+   * - R2
+     - Registers behind an ``adv`` clock gate saw a synchronous reset only on
+       an advancing edge, so a reset with ``smp_valid`` low left burst flags
+       and the writeback trigger at power-up values.
+     - serious
+     - Every clock gate also enables on the synchronized reset; the minimum
+       reset length is 4 clock cycles.
+     - ``reset_idle``, ``reset_traffic``, ``reset_repeat``; four-state
+       simulation after reset
+   * - R3
+     - A recall, a MAC tap-store read in the next clock and a stall: a shared
+       capture register handed the MAC's word to the trainer.
+     - serious
+     - The recall has its own holding register, loaded in the clock after its
+       read; the trainer loads only from it.
+     - ``collisions``
+   * - R4
+     - Bursts are placed to the symbol but start and lengths were in words,
+       so a burst at lane 5 trained against a reference five symbols off.
+     - serious
+     - Start is a word and a 4-bit lane; the reference is rotated by the
+       lane, the lane travels in the tags, tracking and flags are masked per
+       lane, and taps load at the word holding the first payload symbol.
+     - ``lanes``
+   * - R5
+     - Three ACS steps per stage need about 1,040 ps against about 800 ps.
+     - serious
+     - Two steps per stage, 16 ACS stages; latency 281.
+     - placed timing at SS (runs record of the trial netlist)
+   * - R6
+     - Carrying precomputed branch metrics through the ACS pipeline costs
+       about 12,000 flops.
+     - serious
+     - Each symbol's 8-bit FFE output travels down the pipeline and each
+       stage computes its metrics in the stage before.
+     - flop and cell counts of the first synthesis
+   * - R7
+     - A writeback after the adaptation pipeline drains misses the 24-cycle
+       guard.
+     - serious
+     - The writeback takes the broadcast taps when the last payload word is
+       in the FFE window and writes at the next free port clock; later
+       updates of that burst are dropped.
+     - ``return``, ``FIGURE recall_advances`` in every run
+   * - R8
+     - The cell limit of 100,000 lets a 150,000-cell netlist pass.
+     - serious
+     - No change: the limit is a ceiling; the size target is met by
+       ``FFE_TAPS`` and reported from placement.
+     - placed-cell count in the README table
+   * - R9
+     - With no supply points, IR drop is computed from every M9 strap and
+       reads under 1%.
+     - serious
+     - The configuration gives power sources at the SoC's connection
+       points, one per rail on a 40 um grid of the M9 straps.
+     - sign-off ``ir`` with those sources
+   * - R10
+     - Latency goals read only the workload run.
+     - minor
+     - Goals on the largest latency and on zero spread within and across
+       runs.
+     - locked goals
+   * - R11
+     - The ``set_max_delay`` on ``rst_n`` had no bound.
+     - minor
+     - 1.0 ns, with ``rst_n`` listed as a reset crossing.
+     - sign-off ``sdc`` and ``crossings``
+   * - R12
+     - A 16-bit start time wraps after 84 us.
+     - minor
+     - 24-bit time base; leads below 16 or above 2^23 are rejected.
+     - ``limits``
+   * - R13
+     - The delimiter block warms up on a word equalized with the previous
+       ONU's taps.
+     - minor
+     - The delimiter block's preamble steps are forced to the known
+       preamble symbols.
+     - ``lanes``
+   * - R14
+     - The same ONU returning before its writeback is recalled stale.
+     - minor
+     - Specified: a recall returns the word as stored in its clock, and the
+       later writeback wins.
+     - ``return``
+   * - R15
+     - A zero metric difference gave soft value 0, the sign of a +1.
+     - minor
+     - A -1 decision has magnitude at least 1.
+     - model self-check, every run
+   * - R16
+     - The adaptation delay was shorter than the path it describes.
+     - minor
+     - Derived from the final pipeline: 27 advancing cycles in tracking,
+       8 in training.
+     - specification and model
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After more than 2^23 advancing cycles without bursts (10.8 ms), the
+       modulo comparison with the previous burst's end reads a valid new
+       announcement as out of order, and every burst is lost until the
+       difference wraps.
+     - serious
+     - The previous end is kept with a valid bit, cleared at reset and when
+       the end is reached; order and overlap are checked only while it is
+       set.
+     - unit bench of the burst controller over 9.33 million idle advancing
+       cycles; model self-check
+   * - S2
+     - Four fixed trainer lanes see the same four preamble positions in
+       every word, so with some patterns and start lanes only the sum of
+       the taps is trained.
+     - serious
+     - The trainer's lane group rotates through 0-3, 4-7, 8-11 and 12-15
+       on successive words, and the default pattern gives a full-rank
+       system over its 16 positions.
+     - model self-check (trained taps equal at two start lanes), ``lanes``
+   * - S3
+     - An announced burst that never arrives trains on noise, tracks the
+       main tap to its limit and writes it back over the ONU's good taps.
+     - serious
+     - The trainer counts sign matches with the reference late in the
+       preamble; the delimiter word's tag carries a present bit, and an
+       absent burst is neither tracked nor written back.
+     - ``absent``
+   * - S4
+     - The MAC had no exact way to know the time base: samples sent while
+       the synchronizer releases reset put it up to three words ahead.
+     - serious
+     - The time base is the number of ``dec_valid`` pulses since reset;
+       ``dec_valid`` is low in reset.
+     - ``reset_traffic``

@@ -1,0 +1,209 @@
+Kainji-EQ interface
+===================
+
+This document specifies what is seen at the ports and registers of
+``kainji_eq``, fully enough to verify the block from. The arithmetic and the
+internal timing are in the Kainji-EQ specification.
+
+Ports
+-----
+
+==================  =====  ======  =====  ===================================================
+Port                Dir    Width   Edge   Function
+==================  =====  ======  =====  ===================================================
+``clk``             in     1       south  core clock, 1.0 GHz
+``rst_n``           in     1       south  asynchronous reset, active low
+``scan_en``         in     1       south  scan shift enable, also the clock gates' test enable
+``scan_in``         in     16      south  scan chain inputs
+``scan_out``        out    16      south  scan chain outputs (0 in RTL)
+``smp_valid``       in     1       west   sample word valid
+``smp_data``        in     96      west   16 samples, lane ``i`` in bits ``6i+5:6i``
+``dec_valid``       out    1       east   decision word valid
+``dec_data``        out    16      east   decisions, lane ``i`` in bit ``i`` (1 is +1)
+``dec_soft``        out    80      east   soft values, lane ``i`` in bits ``5i+4:5i``
+``dec_first``       out    1       east   delimiter word: holds the first payload symbol
+``dec_last``        out    1       east   last payload word
+``pkt_valid``       in     1       north  packet word valid
+``pkt_ready``       out    1       north  packet word ready
+``pkt_data``        in     32      north  packet word
+``pkt_last``        in     1       north  last word of a packet
+``rsp_valid``       out    1       north  response word valid
+``rsp_ready``       in     1       north  response word ready
+``rsp_data``        out    32      north  response word
+``rsp_last``        out    1       north  last word of a response
+==================  =====  ======  =====  ===================================================
+
+All outputs are registered. A transfer happens at a rising edge of ``clk``
+at which valid and ready are both high. The sample channel has no ready.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flops. The block enters reset at the second
+rising edge at which ``rst_n`` is sampled low and leaves it at the second
+rising edge at which it is sampled high. ``rst_n`` must be low for at least
+4 clock cycles, and the clock must run.
+
+In reset, ``dec_valid``, ``pkt_ready`` and ``rsp_valid`` are low, no sample
+is taken, and every register of the control path returns to its reset
+value. The delay line and the tap store keep their contents; neither is
+trusted after reset.
+
+Counting the clocks after reset ends from 0 (clock 0 is the cycle after the
+second edge with ``rst_n`` high):
+
+* a sample transfer at the edge that ends clock 0 is taken as word 0;
+* the tap store is initialized, address ``a`` in clock ``a``, with the
+  default word (main cursor 1.0, other taps 0, ``h0`` from ``H0_DEFAULT``);
+* ``pkt_ready`` is low until clock 256, and can be high from then on.
+
+The time base ``T`` restarts at 0. The MAC obtains it by counting
+``dec_valid`` pulses: pulse ``k`` after reset (from 0) follows the
+advancing cycle of word ``k``. Words 0 to 255 leave the delay line while it
+still holds data from before reset, so their decisions are unknown, while
+``dec_first`` and ``dec_last`` are 0 for them. Decisions of words 2 and
+later are defined by the specification. A burst can be announced for any
+start word from 256 on after reset, once ``pkt_ready`` is high.
+
+Decisions
+---------
+
+``dec_valid`` is high in the clock after each advancing cycle. The decisions
+and soft values of sample word ``w`` leave with ``dec_valid`` pulse
+``w + 280`` (from 0 after reset), a constant latency of 281 advancing
+cycles. ``dec_first`` and ``dec_last`` mark the delimiter word and the last
+payload word of every announced and accepted burst, whether or not its ONU
+transmitted. Both can be set on one word.
+
+Packets
+-------
+
+A packet is a header word and its payload words, with ``pkt_last`` on the
+final word. The type is in bits 31:28 of the header.
+
+=====  ===================  =====  ========================================================
+Type   Packet               Words  Content
+=====  ===================  =====  ========================================================
+1      burst announcement   2      header: ``[27:24]`` lane ``L``, ``[23:0]`` start word ``S``;
+                                   word 1: ``[31:24]`` ONU-ID, ``[23:16]`` preamble words
+                                   ``P``, ``[15:0]`` payload words ``N``
+2      register write       2      header: ``[7:0]`` address; word 1: data
+3      register read        1      header: ``[7:0]`` address
+4      tap-store write      3      header: ``[7:0]`` ONU-ID; word 1: bits 63:32; word 2: 31:0
+5      tap-store read       1      header: ``[7:0]`` ONU-ID
+=====  ===================  =====  ========================================================
+
+Header bits not listed are ignored. A packet of another type, or whose
+``pkt_last`` comes early or late, is a bad packet: it sets ``STATUS.bad``,
+and its words are taken and dropped up to and including ``pkt_last``.
+
+The decoder handles one packet at a time:
+
+* ``pkt_ready`` is high while a packet is being collected, and while the
+  decoder waits for a header, except when the announcement queue holds 4
+  entries.
+* In the clock after the final word of a valid packet is taken (the
+  execute clock) ``pkt_ready`` is low and the packet acts. An announcement
+  is checked and queued and a register write is done in that clock;
+  ``pkt_ready`` can rise in the next.
+* A register read loads its response in the execute clock, so ``rsp_valid``
+  is high from the next clock. ``pkt_ready`` stays low until the clock after
+  the response is taken.
+* A tap-store access requests the port from the execute clock until it is
+  granted (recall and writeback come first). A write is done in the grant
+  clock, and ``pkt_ready`` can rise in the next. A read returns the word in
+  two response words, bits 63:32 first, from the second clock after the
+  grant; ``pkt_ready`` stays low until the clock after the second word is
+  taken.
+
+Responses hold their data until taken, so a full response channel stops the
+decoder and, after the current packet, the packet channel.
+
+Burst announcements
+-------------------
+
+The start word ``S`` and lane ``L`` place symbol 0 of the burst at lane
+``L`` of word ``S`` on the time base. The preamble is ``P`` words
+(``16P`` symbols) and the payload ``N`` words. The delimiter word is
+``t_d = S + P``; the last payload word is ``t_l = t_d + N - 1`` for
+``L = 0`` and ``t_d + N`` otherwise. The burst occupies words ``S`` to
+``t_l``.
+
+In the execute clock, with the time base ``T`` of that clock and
+``lead = (S - T) mod 2^24``, the checks are made in this order, and the
+first that fails rejects the announcement and sets its flag:
+
+1. bad announcement: ``P < 16`` or ``N = 0``;
+2. late: ``lead < 16``;
+3. far: ``lead > 2^23``;
+4. if the previous accepted burst has not ended: overlap, when ``S`` lies
+   from that burst's start up to its last word; order, when ``S`` lies before
+   its start. Comparisons are modulo 2^24 within half the range.
+
+A burst has ended once ``T`` has reached ``t_l + 1``. The end of the last
+accepted burst is kept with a valid bit, which reset clears and which clears
+when that end is reached, so an announcement after a long idle time is
+checked only for lead. An accepted announcement joins a 4-entry queue and
+counts in ``ANNOUNCE``; a rejected one counts there as rejected.
+
+Registers
+---------
+
+====  ==============  ====  ===========  ====================================================
+Addr  Name            Type  Reset        Fields
+====  ==============  ====  ===========  ====================================================
+0x00  ``ID``          RO    0x4B45010K   ``K`` = ``FFE_TAPS``
+0x01  ``STEP``        RW    0x00002266   ``[2:0]`` training FFE, ``[6:4]`` training channel,
+                                         ``[10:8]`` tracking FFE, ``[14:12]`` tracking channel
+0x02  ``H0_DEFAULT``  RW    0x00000020   ``[7:0]`` reference level for initialization
+0x03  ``PATTERN``     RW    0x0000135F   ``[15:0]`` preamble, bit ``j`` is symbol ``j``
+0x04  ``STATUS``      W1C   0x00000000   ``[0]`` late, ``[1]`` far, ``[2]`` overlap, ``[3]`` order,
+                                         ``[4]`` bad packet, ``[5]`` bad announcement,
+                                         ``[6]`` absent burst, ``[8]`` initialized (RO)
+0x05  ``TIME``        RO    0            ``[23:0]`` time base ``T``
+0x06  ``ANNOUNCE``    RO    0            ``[15:0]`` accepted, ``[31:16]`` rejected
+0x07  ``BURSTS``      RO    0            ``[15:0]`` writebacks, ``[31:16]`` absent bursts
+0x08  ``GUARD``       RO    0            ``[7:0]`` worst recall time, ``[15:8]`` worst
+                                         writeback time, in advancing cycles
+0x09  ``QUEUE``       RO    0            ``[2:0]`` queued announcements, ``[3]`` recall held
+====  ==============  ====  ===========  ====================================================
+
+Unlisted addresses read 0 and ignore writes. Fields not listed read 0. A
+read returns the value in its execute clock. A ``STATUS`` flag raised in the
+clock of a write that clears it stays set. Counters wrap.
+
+Tap-store word
+--------------
+
+=======  =========================================
+Bits     Field
+=======  =========================================
+7:0      ``c0``, precursor tap
+15:8     ``c1``, main cursor tap
+23:16    ``c2``
+31:24    ``c3``
+39:32    ``c4``
+47:40    ``h1``
+55:48    ``h2``
+63:56    ``h0``
+=======  =========================================
+
+Taps above ``FFE_TAPS - 1`` are ignored at recall and written as 0.
+
+Collisions on the tap store
+---------------------------
+
+The one port serves one access per clock: recall, then writeback, then the
+MAC.
+
+* A recall returns the word as stored in its clock. If the same ONU returns
+  before the writeback of its previous burst, the new burst starts from the
+  older word and its own writeback, later, wins.
+* A MAC write to an ONU whose burst is in flight lands in its grant clock. A
+  recall after it sees the new word; the writeback of a burst recalled
+  before it overwrites it.
+* A MAC read sees the word as stored in its grant clock.
+* A recall, a MAC read and a stall in consecutive cycles do not disturb
+  each other: the recall has its own holding register.
+* Writeback is suppressed for a burst whose ONU did not transmit (absent
+  burst), so the stored word survives.

@@ -1,0 +1,315 @@
+Kainji-EQ specification
+=======================
+
+Kainji-EQ is the upstream receiver of one 50G-PON OLT port. It takes sixteen
+6-bit samples per advancing cycle from the ADC gearbox, equalizes each burst
+with taps trained on that burst's own preamble, and hands 16 decisions and 16
+soft values per advancing cycle to the FEC. It is one flat hard macro,
+``kainji_eq``, with one clock ``clk`` at 1.0 GHz. The ports, packets and
+registers are specified in the interface document (Kainji-EQ interface). This
+document fixes the arithmetic and the timing inside the block exactly, so
+that the reference model in ``model/`` and the RTL agree bit for bit.
+
+Units
+-----
+
+=================  ================  ==============================================================
+Unit               Module            Job
+=================  ================  ==============================================================
+input              ``smp_input``     input register, the registered valid ``adv`` (five copies)
+burst controller   ``burst_ctrl``    time base, announcement checks and queue, tap recall,
+                                     live burst context, delay-line tags, trainer hand-off,
+                                     writeback, tap-store port and its initialization
+packet decoder     ``pkt_decoder``   packets, register file, MAC tap-store access, responses
+trainer            ``trainer``       four-lane FFE copy, preamble reference, sign-sign LMS,
+                                     burst-present check
+delay line         ``delay_line``    two ranks of two 128x64 1R1W macros, 256 advancing cycles
+main FFE           ``ffe``           16 lanes, ``FFE_TAPS`` taps, tap load at the delimiter,
+                                     decision-directed tracking error, writeback capture
+tap update         ``tap_update``    accumulative parallel counter and accumulator of one
+                                     adapted coefficient (trainer and main FFE)
+detector           ``mlse``          2-state reduced-state Viterbi detector, soft values
+output             ``dec_output``    output register and burst flags
+wrappers           ``tap_store_ram``, ``delay_ram``, ``clock_gate``, ``reset_sync``
+=================  ================  ==============================================================
+
+Advancing cycles and frames
+---------------------------
+
+The input register takes ``smp_data`` at every rising edge at which
+``smp_valid`` is high and the block is not in reset. ``adv`` is that valid,
+registered. A clock cycle in which ``adv`` is high is an advancing cycle,
+and every pipeline register of the data path, both ports of each delay-line
+rank and the detector load only at the edge that ends an advancing cycle.
+Latency counted in advancing cycles is therefore constant.
+
+The time base ``T`` is a 24-bit counter. It is 0 when reset ends and
+increments at the end of every advancing cycle. During an advancing cycle
+the input register holds sample word ``T``. Word ``w`` is the word taken by
+the ``w``-th sample transfer after reset, counting from 0. Because
+``dec_valid`` is ``adv`` delayed by one clock and is low in reset, the MAC
+obtains the time base by counting ``dec_valid`` pulses since reset; that
+count equals ``T`` one clock later.
+
+Symbol ``n = 16w + i`` is lane ``i`` of word ``w``; lane 0 is the earliest.
+``x[n]`` is its 6-bit sample.
+
+The live frame is the input register. The main frame is the delay line's
+output register, which holds word ``t`` during the advancing cycle in which
+``T = t + 256``. We write ``M = T - 256`` for the main-frame cycle index, so
+that main word ``t`` is at the delay-line output when ``M = t``. Live-frame
+times below are values of ``T`` and main-frame times are values of ``M``.
+"During cycle X" means the advancing cycle with that index; a register
+written "at the end of X" holds its new value from cycle X+1.
+
+Latency
+-------
+
+A word passes 281 pipeline registers after the input register. The
+decisions of word ``w`` leave with ``dec_valid`` pulse ``w + 280``, counting
+pulses from 0 after reset, which is a latency of 281 advancing cycles from
+the edge that takes the samples to the edge that registers the decisions.
+
+=====================================================  ==========================  ==========
+Stage                                                  Register holds word t at    Registers
+=====================================================  ==========================  ==========
+input register                                         ``T = t``                   (input)
+delay line, both ranks and read capture                ``M = t``                   256
+FFE window (word t), window (word t+1 arrives)         ``M = t+1``, ``t+2``        1
+FFE partial products                                   ``M = t+3``                 1
+FFE compression                                        ``M = t+4``                 1
+FFE final add, rounding, saturation: ``y(t)``          ``M = t+5``                 1
+detector block assembly and first branch metrics       ``M = t+7``                 2
+ACS stages 0 to 15, two steps each                     ``M = t+8`` to ``t+23``     16
+decision and soft value                                ``M = t+24``                1
+output register                                        ``M = t+25``                1
+total                                                                              281
+=====================================================  ==========================  ==========
+
+The block assembly stage starts in the cycle ``M = t+6``, when ``y(t+1)``
+is in the FFE output register, and its register holds the block at
+``M = t+7``. The ``+6`` stage is the look-ahead word.
+
+Number formats
+--------------
+
+* Sample: 6-bit two's complement, -32 to 31.
+* FFE tap: 8-bit two's complement Q1.6, the top byte of a 16-bit accumulator
+  value (0x4000 is a tap of 1.0).
+* Channel taps: ``h0``, ``h1``, ``h2``, 8-bit two's complement in FFE output
+  units. ``h1`` and ``h2`` are the top bytes of 16-bit accumulator values.
+  ``h0`` is not adapted.
+* FFE output ``y``: 8-bit two's complement.
+* Branch metric: 0 to 255. State metric: 10 bits, modulo 1024.
+* Soft value: 5-bit two's complement.
+* Decision bit: 1 for the symbol +1, 0 for -1.
+
+FFE
+---
+
+With ``K = FFE_TAPS`` (3 to 5) taps ``c[0..K-1]``, tap 0 is the precursor
+and tap 1 the main cursor::
+
+    s[n] = sum over j = 0..K-1 of c[j] * x[n + 1 - j]
+    y[n] = sat8((s[n] + 32) >> 6)
+
+``>>`` is an arithmetic shift and ``sat8`` clamps to -128..127. Lane 15 of
+word ``t`` needs lane 0 of word ``t+1``, and lanes 0 to ``K-3`` need the
+end of word ``t-1``.
+
+The taps used for word ``t`` are the broadcast tap registers during
+``M = t+2``. The trainer computes the same sum for four lanes of the live
+stream with its own taps, sampled during ``T = w+2`` for word ``w``.
+
+Tap update
+----------
+
+Every adapted coefficient (each FFE tap, ``h1`` and ``h2``, in the trainer
+and in the main FFE) has its own ``tap_update``. Its state is a 20-bit
+internal count ``V`` kept in carry-save form, a 20-bit readout register
+``R`` and an 8-bit broadcast register ``B``. The increment of a cycle is
+``inc = (p_0 + p_1 + ... ) << mu``, the sum of the sign products ``p``
+(each -1, 0 or +1, 16 of them in the main FFE and 4 in the trainer) in the
+sign-product register, shifted by the step ``mu`` in effect in that cycle.
+At the end of every advancing cycle::
+
+    V <= (R outside -32768..32767 ? clamp16(R) : V) + inc
+    R <= V
+    B <= clamp16(R)[15:8]
+
+The carry-save count is therefore resolved one cycle late (the delayed
+readout of "Accumulative Parallel Counters", Parhami and Yeh, section 4.1),
+and an accumulator that leaves the 16-bit range is reloaded with its clamped
+value, losing the increment of that one cycle. A load sets ``V`` and ``R``
+to ``tap << 8`` (sign-extended) and ``B`` to ``tap``, and discards every
+increment of a word older than the load.
+
+The sign of a quantity ``q`` is +1 for ``q >= 0`` and -1 otherwise. With
+error ``e[n]`` and symbols ``a``, the sign products of symbol ``n`` are::
+
+    FFE tap j:  p = -sgn(e[n]) * sgn(x[n + 1 - j])
+    h1:         p = +sgn(e[n]) * a[n-1]
+    h2:         p = +sgn(e[n]) * a[n-2]
+
+and ``p = 0`` for a masked lane. This is sign-sign LMS on
+``e = y - (h0 a[n] + h1 a[n-1] + h2 a[n-2])``.
+
+Main-path timing: the error sign of word ``t`` is registered at
+``M = t+25``, the sign products at ``t+26``, ``V`` includes them at
+``t+27``, ``R`` at ``t+28`` and ``B`` at ``t+29``. An update from word
+``t`` is therefore first used by the FFE for word ``t+27``, by the detector
+for block ``t+23`` and by the tracking error for word ``t+5``. The
+adaptation delay in tracking is 27 advancing cycles.
+
+Trainer timing: ``y_tr(w)`` at ``T = w+5``, error sign ``w+6``, sign
+products ``w+7``, ``V`` at ``w+8``, ``R`` at ``w+9``, ``B`` at ``w+10``.
+An update from word ``w`` is first used for word ``w+8``.
+
+Step sizes come from the ``STEP`` register: training FFE, training channel,
+tracking FFE and tracking channel, each 0 to 7.
+
+Trainer
+-------
+
+The burst context (ONU, start word ``S``, lane ``L``, preamble words ``P``,
+payload words ``N``) and the trainer's coefficients load from the recall
+holding register at the end of ``T = S``. The FFE taps take the recalled
+taps, ``h1`` and ``h2`` the recalled channel taps, and ``h0`` the recalled
+reference level.
+
+Burst symbol ``j`` of symbol ``n`` is ``n - (16S + L)``. The preamble is the
+16-bit ``PATTERN`` register repeated, bit ``j mod 16`` giving symbol ``j``
+(1 for +1). In live word ``w`` the trainer works on lane group
+``g = (w - S) mod 4``, lanes ``4g`` to ``4g+3``, so every 16 symbol
+positions are seen once in four words. Its reference ``a[n]`` is the
+preamble symbol. A lane is updated only for ``0 <= j < 16P``. The error is
+``y_tr[n] - (h0 a[n] + h1 a[n-1] + h2 a[n-2])`` computed exactly, with the
+trainer's own ``h`` broadcast values during ``T = w+5``.
+
+The delimiter word is ``t_d = S + P``, which holds the first payload symbol
+in lane ``L``. The trainer's broadcast registers during ``T = t_d - 3`` are
+the trained coefficients; they include updates from words up to
+``t_d - 13``.
+
+Burst present: for the trainer outputs of the sixteen symbols in words
+``t_d - 11`` to ``t_d - 8`` (one per lane position), a match is
+``sgn(y_tr[n]) = a[n]``. The burst is present when at least 12 of the 16
+match. A burst that is not present is neither tracked nor written back, so
+the ONU's stored taps survive a grant that its ONU did not use.
+
+Delay-line tags
+---------------
+
+Each delay-line word carries 96 sample bits and a 32-bit tag, written by the
+burst controller from the live context.
+
+======  ==========  ============================================================
+Bits    Name        Meaning
+======  ==========  ============================================================
+0       delim       word ``t_d``, which holds the first payload symbol
+1       last        word ``t_l``, which holds the last payload symbol
+5:2     lane        ``L``, on every word from ``S+1`` to ``t_l``
+7:6     handoff     1, 2, 3 on words ``t_d-3``, ``t_d-2``, ``t_d-1``; 0 otherwise
+31:8    payload     hand-off bytes, or on the delimiter word bit 8 = present
+======  ==========  ============================================================
+
+The last payload word is ``t_l = t_d + N - 1`` when ``L = 0`` and
+``t_d + N`` otherwise. The hand-off bytes are, from bit 31 down:
+word 1 ``ONU, h0, h1``; word 2 ``h2, c0, c1``; word 3 ``c2, c3, c4``
+(unused taps are 0). Tags read before 256 words have been written since
+reset are taken as zero.
+
+Main FFE tap load, tracking and writeback
+-----------------------------------------
+
+At the end of ``M = t_d + 1`` the main FFE taps, ``h1``, ``h2`` and ``h0``
+load from the hand-off, so the FFE uses them from word ``t_d`` on and the
+detector from block ``t_d - 4`` on. Increments from words before ``t_d``
+are discarded from then on.
+
+The tracking error of symbol ``n`` in word ``t`` uses the detector's final
+decisions for ``a[n]``, ``a[n-1]``, ``a[n-2]`` (the latter two from word
+``t-1`` for lanes 0 and 1), ``y[n]``, and the ``h`` broadcast values during
+``M = t+24``. A lane is tracked only in a present burst and only in the
+payload: from lane ``L`` of ``t_d`` to the last payload symbol, all lanes of
+``t_l`` when ``L = 0`` and lanes below ``L`` otherwise.
+
+The writeback captures the broadcast registers during ``M = t_l + 1`` (the
+last payload word is in the FFE window), with ``h0`` and the ONU of the
+hand-off, and requests the tap-store write from the next clock. Updates of
+that burst still in the pipeline are dropped.
+
+Detector
+--------
+
+States are the previous symbol ``a[n-1]`` in {+1, -1}. Each state keeps a
+survivor path, whose bit before the state symbol gives ``a[n-2]`` for that
+state (per-survivor feedback). Block ``t`` has 32 steps on symbols
+``16t - 8`` to ``16t + 23``: 8 warm-up steps on lanes 8 to 15 of word
+``t-1``, the 16 symbols of word ``t`` and 8 look-ahead steps on lanes 0 to 7
+of word ``t+1``. All steps of block ``t`` use the ``h`` broadcast values
+during ``M = t+6``.
+
+Start: both state metrics are 0, and both states take ``a[n-2]`` as the
+slicer decision of ``y[16t - 10]`` (+1 when ``y >= 0``).
+
+Step on symbol ``n`` with output ``y``, for each old state ``s`` with
+survivor bit ``b`` and each new symbol ``a``::
+
+    e  = h0 a + h1 s + h2 b
+    bm = min(255, |y - e|)
+    cand(s -> a) = (M[s] + bm) mod 1024
+
+For each new state ``a``, ``d = cand(+1 -> a) - cand(-1 -> a)`` taken as a
+signed 10-bit value; the predecessor is +1 when ``d <= 0`` and -1
+otherwise. The new metric is that candidate and the new path is the
+predecessor's path with ``a`` appended. Branch metrics below 256 keep the
+metric spread below 256, so the modulo comparison is exact.
+
+Delimiter block: in block ``t_d`` every step on a preamble symbol (the
+warm-up and lanes 0 to ``L-1`` of word ``t_d``) has its branch metrics
+forced to 0 towards the known symbol ``p`` (``PATTERN`` bit
+``(i - L) mod 16`` for lane ``i``) and 255 towards the other, so the
+survivors start from the known end of the preamble.
+
+End: the final state is +1 when ``M[+1] - M[-1] <= 0`` (signed 10-bit), else
+-1. Its path bits at steps 8 to 23 are the decisions of lanes 0 to 15.
+
+Soft value: at step ``8 + i`` let ``D`` be the signed 10-bit difference
+``M'[-1] - M'[+1]`` of the new metrics and ``m = min(15, |D| >> 3)``. The
+soft value of lane ``i`` is ``m`` for a +1 decision and ``-max(m, 1)`` for
+a -1 decision, so its sign always equals the decision.
+
+Tap store, recall and guard
+---------------------------
+
+The tap store has one 64-bit word per ONU-ID (the interface document gives
+the layout). Its single port serves, in fixed priority, recall, writeback,
+then the MAC, one access per clock. Read data is registered by the macro and
+used in the next clock.
+
+Recall: in every clock in which the queue head is valid, the holding
+register is free and ``(S - T) mod 2^24 <= 24``, the head is read and
+popped. The holding register loads in the next clock and is free again once
+the context has loaded from it at ``T = S``. The guard of a burst is the 24
+advancing cycles before ``S``, and its recall time is
+``24 - ((S - T) mod 2^24)`` with ``T`` taken in the clock that loads the
+holding register. The writeback time is the number of advancing clocks from
+the capture to the write, the write clock included. Both stay within the
+24-cycle guard. The ``GUARD`` register keeps the worst of each.
+
+A recall returns the word as stored in its clock. A burst recalled before
+the writeback of an earlier burst of the same ONU therefore starts from the
+older word, and the later writeback wins. This can happen when the same ONU
+returns less than about 282 advancing cycles after its previous burst ended.
+
+Clock gating and reset
+----------------------
+
+Every clock gate enables on ``adv`` (or its own control enable) or the
+synchronized reset. ``rst_n`` goes through a two-flop synchronizer; the
+block is in reset from the second edge after ``rst_n`` is sampled low until
+the second edge after it is sampled high. ``rst_n`` must be low for at least
+4 clock cycles. The first sample transfer can be taken at the third rising
+edge at which ``rst_n`` is high. Tap-store initialization then takes 256
+clocks, during which ``pkt_ready`` is low.

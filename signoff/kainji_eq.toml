@@ -1,0 +1,39 @@
+include = ["signoff/kainji_eq.limits.toml", "signoff/power_sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/kainji_eq/synth.v"
+odb = "build/kainji_eq/final.odb"
+gds = "build/kainji_eq/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros: own models, since the kit's register-file model has other pins
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# reset pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the port and passes the two-flop reset synchronizer"
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
