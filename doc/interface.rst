@@ -59,11 +59,15 @@ second edge with ``rst_n`` high):
 
 The time base ``T`` restarts at 0. The MAC obtains it by counting
 ``dec_valid`` pulses: pulse ``k`` after reset (from 0) follows the
-advancing cycle of word ``k``. Words 0 to 255 leave the delay line while it
-still holds data from before reset, so their decisions are unknown, while
-``dec_first`` and ``dec_last`` are 0 for them. Decisions of words 2 and
-later are defined by the specification. A burst can be announced for any
-start word from 256 on after reset, once ``pkt_ready`` is high.
+advancing cycle of word ``k``. In the first 256 advancing cycles after reset
+the delay line still returns data from before reset, so the decisions of
+pulses 0 to 281 are unknown, while ``dec_first`` and ``dec_last`` are 0
+for pulses 0 to 279. From pulse 282 (word 2) on, the decisions are defined
+by the specification.
+
+All outputs are registered, so in the first clock of reset ``dec_valid``
+can still show the advancing cycle before it (``dec_valid`` in clock ``c``
+is ``adv`` of clock ``c-1`` while clock ``c-1`` was not in reset).
 
 Decisions
 ---------

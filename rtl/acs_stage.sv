@@ -1,0 +1,268 @@
+// One detector pipeline stage of two trellis steps, FIRST = 2 STAGE and FIRST + 1.
+// The register in front holds the last step of the stage before unresolved: its four gap
+// candidates, its predecessors and the branch metrics of our first step for both survivor
+// bits. We resolve them at once from registered selects, run the two steps, and pass our own
+// last step on in the same form, so no predecessor has to drive a wide mux before a register.
+// The survivor paths trail by two steps for the same reason, and the branch units work for
+// the next stage.
+module acs_stage #(
+  parameter int STAGE = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         adv,
+  input  logic [35:0]  candidates_in,
+  input  logic [3:0]   pred_in,
+  input  logic [71:0]  branch_first_in,
+  input  logic [71:0]  branch_second_in,
+  input  logic [39:0]  level_in,
+  input  logic [127:0] y_in,
+  input  logic [127:0] y_following,
+  input  logic [31:0]  forced_in,
+  input  logic [31:0]  known_in,
+  input  logic [31:0]  window_in,
+  input  logic [63:0]  soft_in,
+  output logic [35:0]  candidates_out,
+  output logic [3:0]   pred_out,
+  output logic [71:0]  branch_first_out,
+  output logic [71:0]  branch_second_out,
+  output logic [39:0]  level_out,
+  output logic [127:0] y_out,
+  output logic [31:0]  forced_out,
+  output logic [31:0]  known_out,
+  output logic [31:0]  window_out,
+  output logic [63:0]  soft_out
+);
+
+  localparam int FIRST = 2 * STAGE;
+  localparam int NEXT = FIRST + 2;
+  localparam int AFTER = FIRST + 3;
+  localparam bit HAS_NEXT = STAGE < 15;
+  localparam bit KEEP_LEVEL = STAGE < 14;
+
+  // Steps FIRST - 2 and FIRST - 1 arrive as predecessors in pred_in. Their path exchanges add
+  // the bits of steps FIRST - 3 and FIRST - 2, and the gap after step FIRST - 1 gives a soft value.
+  localparam int OLDER_BIT = FIRST - 3;
+  localparam int NEWER_BIT = FIRST - 2;
+  localparam int PRIOR = FIRST - 1;
+  localparam bit OLDER_LIVE = OLDER_BIT >= 8 && OLDER_BIT <= 23;
+  localparam int OLDER_LANE = OLDER_LIVE ? OLDER_BIT - 8 : 0;
+  localparam bit NEWER_LIVE = NEWER_BIT >= 8 && NEWER_BIT <= 23;
+  localparam int NEWER_LANE = NEWER_LIVE ? NEWER_BIT - 8 : 0;
+  localparam bit PRIOR_LIVE = PRIOR >= 8 && PRIOR <= 23;
+  localparam int PRIOR_LANE = PRIOR_LIVE ? PRIOR - 8 : 0;
+  localparam bit FIRST_LIVE = FIRST >= 8 && FIRST <= 23;
+  localparam int FIRST_LANE = FIRST_LIVE ? FIRST - 8 : 0;
+
+  // path bits up to step FIRST - 2, soft lanes up to step FIRST
+  localparam int KEPT = FIRST < 10 ? 0 : (FIRST > 24 ? 16 : FIRST - 9);
+  localparam int DONE = FIRST < 8 ? 0 : (FIRST > 23 ? 16 : FIRST - 7);
+
+  // register layout
+  localparam int FORCED_LOW = FIRST + 4;
+  localparam int FORCED_BITS = FORCED_LOW < 24 ? 24 - FORCED_LOW : 0;
+  localparam int PRED_AT = 36;
+  localparam int FIRST_AT = PRED_AT + 4;
+  localparam int SECOND_AT = FIRST_AT + (HAS_NEXT ? 72 : 0);
+  localparam int LEVEL_AT = SECOND_AT + (HAS_NEXT ? 72 : 0);
+  localparam int Y_AT = LEVEL_AT + (KEEP_LEVEL ? 40 : 0);
+  localparam int FORCED_AT = Y_AT + 128;
+  localparam int KNOWN_AT = FORCED_AT + FORCED_BITS;
+  localparam int WINDOW_AT = KNOWN_AT + FORCED_BITS;
+  localparam int SOFT_AT = WINDOW_AT + 2 * KEPT;
+  localparam int WIDTH = SOFT_AT + 4 * DONE;
+
+  // |gap| >> 3 from the one's complement of a negative gap
+  function automatic logic [3:0] soft_magnitude(input logic [8:0] gap);
+    logic [7:0] size;
+    logic       round;
+
+    size = gap[8] ? ~gap[7:0] : gap[7:0];
+    round = gap[8] & (&size[2:0]);
+    if (size[7] || (round && (&size[6:3])))
+      return 4'd15;
+    else
+      return size[6:3] + 4'(round);
+  endfunction
+
+  // Steps 0 to 7 lie in the word before ours. That word is in our own output register during
+  // this cycle, one block ahead, so the warm-up symbols need not be carried.
+  function automatic logic [7:0] symbol_y(input int step, input logic [127:0] previous,
+                                          input logic [127:0] current, input logic [127:0] following);
+    int lane;
+
+    lane = (step + 8) % 16;
+    if (step < 8)
+      return previous[lane*8 +: 8];
+    else if (step < 24)
+      return current[lane*8 +: 8];
+    else
+      return following[lane*8 +: 8];
+  endfunction
+
+  // branch options {a, s, b} to metrics {s, a} for survivor bits b of the two old states
+  function automatic logic [35:0] select_branch(input logic [71:0] options, input logic [1:0] survivor);
+    logic [35:0] branch;
+
+    for (int old = 0; old < 2; old++) begin
+      for (int symbol = 0; symbol < 2; symbol++)
+        branch[(old*2 + symbol)*9 +: 9] = options[(symbol*4 + old*2 + int'(survivor[old]))*9 +: 9];
+    end
+    return branch;
+  endfunction
+
+  logic [WIDTH-1:0] stage_d;
+  logic [WIDTH-1:0] stage_q;
+  logic [8:0]       gap_start;
+  logic [8:0]       gap_mid;
+  logic [1:0]       pred_first;
+  logic [1:0]       pred_second;
+  logic [35:0]      candidates_last;
+  logic [71:0]      next_options;
+  logic [71:0]      after_options;
+  logic [31:0]      window_older;
+  logic [31:0]      window_newer;
+  logic [63:0]      soft_last;
+
+  // last step of the stage before
+  assign gap_start = candidates_in[pred_in[3:2]*9 +: 9];
+
+  // first step
+  acs_step u_first (
+    .gap_in     (gap_start),
+    .branch     (select_branch(branch_first_in, pred_in[3:2])),
+    .pred       (pred_first),
+    .candidates (),
+    .gap_out    (gap_mid)
+  );
+
+  // second step, survivor bits from the first
+  acs_step u_second (
+    .gap_in     (gap_mid),
+    .branch     (select_branch(branch_second_in, pred_first)),
+    .pred       (pred_second),
+    .candidates (candidates_last),
+    .gap_out    ()
+  );
+
+  // branches of the next stage
+  if (HAS_NEXT) begin : g_next
+    branch_unit u_next_branch (
+      .y      (symbol_y(NEXT, y_out, y_in, y_following)),
+      .level  (level_in),
+      .h0     (8'h00),
+      .h1     (8'h00),
+      .h2     (8'h00),
+      .forced (forced_in[NEXT]),
+      .known  (known_in[NEXT]),
+      .branch (next_options)
+    );
+
+    branch_unit u_after_branch (
+      .y      (symbol_y(AFTER, y_out, y_in, y_following)),
+      .level  (level_in),
+      .h0     (8'h00),
+      .h1     (8'h00),
+      .h2     (8'h00),
+      .forced (forced_in[AFTER]),
+      .known  (known_in[AFTER]),
+      .branch (after_options)
+    );
+  end else begin : g_no_next
+    assign next_options = '0;
+    assign after_options = '0;
+  end
+
+  // survivor paths, bit j of a state is step 8 + j
+  always_comb begin
+    for (int symbol = 0; symbol < 2; symbol++) begin
+      window_older[symbol*16 +: 16] = pred_in[symbol] ? window_in[31:16] : window_in[15:0];
+      if (OLDER_LIVE)
+        window_older[symbol*16 + OLDER_LANE] = pred_in[symbol];
+    end
+  end
+
+  always_comb begin
+    for (int symbol = 0; symbol < 2; symbol++) begin
+      window_newer[symbol*16 +: 16] = pred_in[2 + symbol] ? window_older[31:16] : window_older[15:0];
+      if (NEWER_LIVE)
+        window_newer[symbol*16 + NEWER_LANE] = pred_in[2 + symbol];
+    end
+  end
+
+  // soft values
+  always_comb begin
+    soft_last = soft_in;
+    if (PRIOR_LIVE)
+      soft_last[PRIOR_LANE*4 +: 4] = soft_magnitude(gap_start);
+    if (FIRST_LIVE)
+      soft_last[FIRST_LANE*4 +: 4] = soft_magnitude(gap_mid);
+  end
+
+  // stage register
+  always_comb begin
+    stage_d = '0;
+    stage_d[35:0] = candidates_last;
+    stage_d[PRED_AT +: 4] = {pred_second, pred_first};
+    stage_d[Y_AT +: 128] = y_in;
+    if (HAS_NEXT) begin
+      stage_d[FIRST_AT +: 72] = next_options;
+      stage_d[SECOND_AT +: 72] = after_options;
+    end
+    if (KEEP_LEVEL)
+      stage_d[LEVEL_AT +: 40] = level_in;
+    for (int j = 0; j < FORCED_BITS; j++) begin
+      stage_d[FORCED_AT + j] = forced_in[FORCED_LOW + j];
+      stage_d[KNOWN_AT + j] = known_in[FORCED_LOW + j];
+    end
+    for (int j = 0; j < KEPT; j++) begin
+      stage_d[WINDOW_AT + j] = window_newer[j];
+      stage_d[WINDOW_AT + KEPT + j] = window_newer[16 + j];
+    end
+    for (int j = 0; j < 4 * DONE; j++)
+      stage_d[SOFT_AT + j] = soft_last[j];
+  end
+
+  delay_pipe #(
+    .WIDTH (WIDTH),
+    .DEPTH (1)
+  ) u_register (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .adv     (adv),
+    .din     (stage_d),
+    .stages  (stage_q)
+  );
+
+  always_comb begin
+    candidates_out = stage_q[35:0];
+    pred_out = stage_q[PRED_AT +: 4];
+    y_out = stage_q[Y_AT +: 128];
+    branch_first_out = '0;
+    branch_second_out = '0;
+    level_out = '0;
+    if (HAS_NEXT) begin
+      branch_first_out = stage_q[FIRST_AT +: 72];
+      branch_second_out = stage_q[SECOND_AT +: 72];
+    end
+    if (KEEP_LEVEL)
+      level_out = stage_q[LEVEL_AT +: 40];
+    forced_out = '0;
+    known_out = '0;
+    for (int j = 0; j < FORCED_BITS; j++) begin
+      forced_out[FORCED_LOW + j] = stage_q[FORCED_AT + j];
+      known_out[FORCED_LOW + j] = stage_q[KNOWN_AT + j];
+    end
+    window_out = '0;
+    soft_out = '0;
+    for (int j = 0; j < KEPT; j++) begin
+      window_out[j] = stage_q[WINDOW_AT + j];
+      window_out[16 + j] = stage_q[WINDOW_AT + KEPT + j];
+    end
+    for (int j = 0; j < 4 * DONE; j++)
+      soft_out[j] = stage_q[SOFT_AT + j];
+  end
+
+endmodule

@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+"""Self-checks of the kainji_eq reference model (plain python3 or pytest)."""
+
+import os
+import random
+import sys
+import traceback
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import gen_cases  # noqa: E402
+import timing  # noqa: E402
+from channel import OnuChannel  # noqa: E402
+from datapath import TapUpdate, detect_block  # noqa: E402
+from kainji_model import (  # noqa: E402
+    REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_STATUS, ST_ABSENT, ST_ORDER, KainjiModel,
+    default_tap_word,
+)
+
+PATTERN = 0x135F
+
+
+def fresh(seed, name="check"):
+    builder = gen_cases.CaseBuilder(name, 4, seed)
+    gen_cases.start(builder)
+    return builder
+
+
+def log_entries(builder, kind):
+    return [entry for entry in builder.model.log if entry[0] == kind]
+
+
+# tests --------------------------------------------------------------------------
+
+
+def test_pattern_full_rank():
+    symbols = np.array([1 if (PATTERN >> j) & 1 else -1 for j in range(16)])
+    for taps in (3, 4, 5):
+        # shifts a[n+2] .. a[n-taps] reach every adapted coefficient
+        shifts = np.stack([np.roll(symbols, m - 2) for m in range(taps + 3)], axis=1)
+        assert np.linalg.matrix_rank(shifts) == taps + 3, "PATTERN shifts rank, %d taps" % taps
+
+        # the trainer's own system for a few channels
+        for seed in range(5):
+            channel = OnuChannel(np.random.default_rng(seed))
+            period = np.tile(symbols, 3)
+            samples = np.convolve(period, channel.response)[1:1 + period.size]
+            rows = []
+            for i in range(16, 32):
+                row = [samples[i + 1 - j] for j in range(taps)]
+                row += [period[i - 1], period[i - 2]]
+                rows.append(row)
+            rank = np.linalg.matrix_rank(np.array(rows), tol=1e-6)
+            assert rank == taps + 2, "trainer system rank %d, %d taps" % (rank, taps)
+
+
+def test_latency_of_every_burst():
+    builder = fresh(21)
+    builder.valid_script = [1, 1, 0, 1] * 200
+    builder.traffic(builder.random_plan(4, [1, 2, 3, 1], payload=(10, 40), guard=(24, 30)))
+    builder.flush()
+    builder.reset(low=4)
+    builder.wait_init()
+    builder.traffic(builder.random_plan(3, [2, 4, 5], payload=(10, 40), guard=(24, 30)))
+    builder.flush()
+
+    firsts = {}
+    lasts = {}
+    for data, soft, first, last, defined, epoch, pulse in builder.dec:
+        if first:
+            firsts.setdefault(epoch, []).append(pulse)
+        if last:
+            lasts.setdefault(epoch, []).append(pulse)
+    seen = 0
+    for burst in builder.bursts:
+        epoch = burst["epoch"]
+        assert burst["delim"] + 280 in firsts.get(epoch, []), "dec_first of %r" % burst
+        assert burst["last"] + 280 in lasts.get(epoch, []), "dec_last of %r" % burst
+        seen += 1
+    assert seen == 7
+    assert sum(len(v) for v in firsts.values()) == 7
+    assert timing.LATENCY == 281
+
+
+def test_recall_within_guard():
+    builder = fresh(22)
+    plan = [{"onu": 7 + k % 3, "lane": k, "preamble": 16, "payload": 17, "guard": 24}
+            for k in range(8)]
+    builder.traffic(plan, lead=(30, 40))
+    builder.flush()
+    recalls = log_entries(builder, "recall")
+    assert len(recalls) == 8
+    for entry in recalls:
+        start, now = entry[2], entry[4]
+        used = 24 - ((start - now) & timing.TIME_MASK)
+        assert 0 <= used <= 24, "recall time %d" % used
+        assert used == entry[3]
+    assert len(log_entries(builder, "handoff")) == 8
+    builder.regs([REG_GUARD])
+    guard = builder.rsp[-1][0]
+    assert guard & 0xFF <= 24 and (guard >> 8) <= 24
+
+
+def test_absent_burst_keeps_taps():
+    builder = fresh(23)
+    onu = 0x42
+    builder.traffic([{"onu": onu, "lane": 3, "preamble": 40, "payload": 40, "guard": 40}])
+    builder.flush()
+    stored = builder.model.tap_store[onu]
+    assert stored != default_tap_word(0x20), "first burst was written back"
+
+    builder.traffic([{"onu": onu, "lane": 9, "preamble": 24, "payload": 40, "guard": 40,
+                      "transmit": False}])
+    builder.flush()
+    presence = log_entries(builder, "present")
+    assert [entry[4] for entry in presence] == [True, False]
+    assert builder.model.tap_store[onu] == stored, "absent burst overwrote the stored word"
+    builder.regs([REG_BURSTS, REG_STATUS])
+    bursts, status = builder.rsp[-2][0], builder.rsp[-1][0]
+    assert bursts == (1 << 16 | 1), hex(bursts)
+    assert status & ST_ABSENT
+
+
+def trained_handoff(lane, seed, channel_seed=99):
+    builder = gen_cases.CaseBuilder("lanes", 4, seed)
+    builder.onus[0x10] = OnuChannel(np.random.default_rng(channel_seed))
+    gen_cases.start(builder)
+    builder.traffic([{"onu": 0x10, "lane": lane, "preamble": 255, "payload": 20, "guard": 30}])
+    builder.flush()
+    entry = log_entries(builder, "handoff")[0]
+    h0, h1, h2, taps = entry[3], entry[4], entry[5], entry[6]
+    return list(taps) + [h1, h2], h0
+
+
+def test_trained_taps_agree_across_lanes():
+    at_zero, h0 = trained_handoff(0, 31)
+    at_five, _ = trained_handoff(5, 32)
+    assert h0 == 0x20
+    for a, b in zip(at_zero, at_five):
+        assert abs(a - b) <= 6, "lane 0 %r, lane 5 %r" % (at_zero, at_five)
+    for coefficients in (at_zero, at_five):
+        c0, c1, c2, c3, h1, h2 = coefficients
+        assert c0 <= -10, "precursor not learned: %r" % coefficients
+        assert c1 >= 100, "gain not learned: %r" % coefficients
+        assert h1 >= 3, "postcursor not learned: %r" % coefficients
+
+
+def test_payload_error_rate():
+    builder = gen_cases.CaseBuilder("ber", 4, 33, noise=3.0)
+    gen_cases.start(builder)
+    builder.traffic(builder.random_plan(12, [1, 2, 3, 4] * 3, preamble=(16, 48),
+                                        payload=(300, 400)))
+    builder.flush()
+    results = builder.payload_errors()
+    errors = sum(e for _, e, _ in results[4:])
+    checked = sum(c for _, _, c in results[4:])
+    assert checked > 40000
+    rate = errors / checked
+    print("    payload BER after training %.2e (%d of %d)" % (rate, errors, checked))
+    assert rate < 1e-3, "BER %.2e" % rate
+
+
+def test_modulo_metric_equals_wide():
+    rng = random.Random(5)
+    for _ in range(3000):
+        ys = [rng.randint(-128, 127) for _ in range(32)]
+        h0 = rng.randint(-128, 127)
+        h1 = rng.randint(-128, 127)
+        h2 = rng.randint(-128, 127)
+        start = rng.choice([-1, 1])
+        forced = None
+        if rng.random() < 0.3:
+            forced = [rng.choice([-1, 1]) if k < rng.randint(8, 23) else 0 for k in range(32)]
+        narrow = detect_block(ys, start, h0, h1, h2, forced)
+        wide = detect_block(ys, start, h0, h1, h2, forced, wide=True)
+        assert narrow == wide, (ys, h0, h1, h2, start, forced)
+
+
+def test_tap_update_recurrence():
+    unit = TapUpdate(0x7E)
+    history = []
+    for _ in range(8):
+        unit.advance(300)
+        history.append((unit.V, unit.R, unit.B))
+    # delayed readout: B follows R, which follows V by one cycle
+    assert history[0] == (0x7E00 + 300, 0x7E00, 0x7E)
+    assert history[1][1] == 0x7E00 + 300 and history[1][2] == 0x7E
+    assert history[2][2] == (0x7E00 + 300) >> 8
+    # once R leaves the range, V restarts from the clamped R plus this increment
+    over = [k for k, (v, r, b) in enumerate(history) if r > 32767]
+    assert over, history
+    k = over[0]
+    assert history[k + 1][0] == 32767 + 300
+    assert all(b <= 127 for _, _, b in history)
+    unit.load(0x80)
+    assert (unit.V, unit.R, unit.B) == (-32768, -32768, -128)
+
+
+def test_announcement_after_long_idle():
+    builder = fresh(41)
+    builder.traffic([{"onu": 3, "lane": 0, "preamble": 16, "payload": 20, "guard": 30}])
+    builder.flush()
+    model = builder.model
+    assert not model.prev_valid
+
+    # the time base wraps past the old burst, well beyond half the range
+    model.time = (model.time + timing.HALF_RANGE + 1000) & timing.TIME_MASK
+    start = (model.time + 100) & timing.TIME_MASK
+    builder.valid_script = [0] * 20
+    builder.send(gen_cases.announce_words(3, start, 0, 16, 20))
+    builder.drain()
+    builder.regs([REG_ANNOUNCE, REG_STATUS])
+    announce, status = builder.rsp[-2][0], builder.rsp[-1][0]
+    assert announce == 2, hex(announce)
+    assert not status & ST_ORDER
+
+
+def test_reset_timing():
+    model = KainjiModel(4)
+    samples = [0] * 16
+    ready = []
+    for clock in range(300):
+        rst_n = 0 if clock < 6 else 1
+        out = model.clock(rst_n, 1, samples, 1, 1, 0x3000_0005, 1)
+        ready.append(out.pkt_ready)
+        if clock == 8:
+            assert model.time == 0 and model.adv == 1, "clock 0 after reset takes word 0"
+    # rst_n high from clock 6: clock 0 after reset is clock 8, pkt_ready from clock 264
+    assert not any(ready[:264]) and ready[264]
+    assert model.tap_store[255] == default_tap_word(0x20)
+
+
+TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+
+
+def main():
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print("PASS %s" % test.__name__)
+        except Exception:
+            failed += 1
+            print("FAIL %s" % test.__name__)
+            traceback.print_exc()
+    print("%d of %d checks passed" % (len(TESTS) - failed, len(TESTS)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
