@@ -44,9 +44,11 @@ rising edge at which ``rst_n`` is sampled low and leaves it at the second
 rising edge at which it is sampled high. ``rst_n`` must be low for at least
 4 clock cycles, and the clock must run.
 
-In reset, ``dec_valid``, ``pkt_ready`` and ``rsp_valid`` are low, no sample
-is taken, and every register of the control path returns to its reset
-value. The delay line and the tap store keep their contents; neither is
+In reset no sample is taken, every register of the control path returns to
+its reset value, and the trainer and main FFE coefficients return to their
+defaults. ``pkt_ready`` and ``rsp_valid`` are low in every clock of reset,
+so no packet word or response crosses; a response that was waiting is
+dropped. The delay line and the tap store keep their contents; neither is
 trusted after reset.
 
 Counting the clocks after reset ends from 0 (clock 0 is the cycle after the
@@ -54,7 +56,8 @@ second edge with ``rst_n`` high):
 
 * a sample transfer at the edge that ends clock 0 is taken as word 0;
 * the tap store is initialized, address ``a`` in clock ``a``, with the
-  default word (main cursor 1.0, other taps 0, ``h0`` from ``H0_DEFAULT``);
+  default word 0x2000_0000_0000_4000 (main cursor 1.0, other taps 0,
+  ``h0`` = 0x20); the MAC writes an ONU's own word with a tap-store write;
 * ``pkt_ready`` is low until clock 256, and can be high from then on.
 
 The time base ``T`` restarts at 0. The MAC obtains it by counting
@@ -97,9 +100,12 @@ Type   Packet               Words  Content
 5      tap-store read       1      header: ``[7:0]`` ONU-ID
 =====  ===================  =====  ========================================================
 
-Header bits not listed are ignored. A packet of another type, or whose
-``pkt_last`` comes early or late, is a bad packet: it sets ``STATUS.bad``,
-and its words are taken and dropped up to and including ``pkt_last``.
+Header bits not listed are ignored. A packet of another type (0 or 6 to
+15), or whose ``pkt_last`` comes early or late, is a bad packet: it sets
+``STATUS.bad`` at the end of the clock that takes the offending word, and
+its words are taken and dropped up to and including ``pkt_last``. A bad
+packet has no execute clock, so the next header can be taken in the clock
+after its ``pkt_last``.
 
 The decoder handles one packet at a time:
 
@@ -137,17 +143,23 @@ In the execute clock, with the time base ``T`` of that clock and
 ``lead = (S - T) mod 2^24``, the checks are made in this order, and the
 first that fails rejects the announcement and sets its flag:
 
-1. bad announcement: ``P < 16`` or ``N = 0``;
+1. bad announcement: ``P < 16`` or ``N < 2``;
 2. late: ``lead < 16``;
 3. far: ``lead > 2^23``;
-4. if the previous accepted burst has not ended: overlap, when ``S`` lies
-   from that burst's start up to its last word; order, when ``S`` lies before
-   its start. Comparisons are modulo 2^24 within half the range.
+4. if the previous accepted burst has not ended: order, when
+   ``(S - S_prev) mod 2^24`` is at least 2^23 (``S`` lies before its
+   start); otherwise overlap, when ``(t_l,prev - S) mod 2^24`` is below 2^23
+   (``S`` lies at or before its last word).
 
-A burst has ended once ``T`` has reached ``t_l + 1``. The end of the last
-accepted burst is kept with a valid bit, which reset clears and which clears
-when that end is reached, so an announcement after a long idle time is
-checked only for lead. An accepted announcement joins a 4-entry queue and
+The end of the last accepted burst is kept with a valid bit, which reset
+clears and which clears at the advancing edge that ends ``T = t_l``, so an
+announcement after a long idle time is checked only for lead. An accepted
+announcement in the same clock sets it again. A payload of one word is
+rejected because, with ``L = 0``, its writeback capture would fall in the
+cycle of its own tap load.
+
+The result of the checks shows in ``STATUS`` and ``ANNOUNCE`` from the
+second clock after the execute clock. An accepted announcement joins a 4-entry queue and
 counts in ``ANNOUNCE``; a rejected one counts there as rejected.
 
 Registers
@@ -159,7 +171,6 @@ Addr  Name            Type  Reset        Fields
 0x00  ``ID``          RO    0x4B45010K   ``K`` = ``FFE_TAPS``
 0x01  ``STEP``        RW    0x00002266   ``[2:0]`` training FFE, ``[6:4]`` training channel,
                                          ``[10:8]`` tracking FFE, ``[14:12]`` tracking channel
-0x02  ``H0_DEFAULT``  RW    0x00000020   ``[7:0]`` reference level for initialization
 0x03  ``PATTERN``     RW    0x0000135F   ``[15:0]`` preamble, bit ``j`` is symbol ``j``
 0x04  ``STATUS``      W1C   0x00000000   ``[0]`` late, ``[1]`` far, ``[2]`` overlap, ``[3]`` order,
                                          ``[4]`` bad packet, ``[5]`` bad announcement,

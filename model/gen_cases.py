@@ -13,10 +13,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Air, OnuChannel, pack_samples, preamble_symbols  # noqa: E402
 from kainji_model import (  # noqa: E402
-    PATTERN_RESET, REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_H0_DEFAULT, REG_ID, REG_PATTERN,
+    PATTERN_RESET, REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_ID, REG_PATTERN,
     REG_QUEUE, REG_STATUS, REG_STEP, REG_TIME, KainjiModel, burst_last_word,
 )
 from timing import HALF_RANGE, LATENCY, QUEUE_DEPTH, TIME_MASK  # noqa: E402
+
+REG_UNMAPPED = 0x02
 
 VALID_RATE = 12.4416 / 16
 RESET_CLOCKS = 8
@@ -629,7 +631,7 @@ def case_limits(builder):
 
     # bad announcements and bad packets
     soon = builder.time + 500
-    for preamble, payload in ((15, 20), (0, 20), (16, 0), (255, 0)):
+    for preamble, payload in ((15, 20), (0, 20), (16, 0), (255, 0), (16, 1)):
         builder.send(announce_words(0x75, soon, 0, preamble, payload))
     builder.send([0x0000ABCD])
     builder.send([0x6123_4567, 0x1111_1111, 0x2222_2222])
@@ -784,7 +786,7 @@ def case_absent(builder):
 
 def case_registers(builder):
     start(builder)
-    every = [REG_ID, REG_STEP, REG_H0_DEFAULT, REG_PATTERN, REG_STATUS, REG_TIME, REG_ANNOUNCE,
+    every = [REG_ID, REG_STEP, REG_UNMAPPED, REG_PATTERN, REG_STATUS, REG_TIME, REG_ANNOUNCE,
              REG_BURSTS, REG_GUARD, REG_QUEUE, 0x0A, 0x0F, 0x10, 0x80, 0xFF]
     builder.regs(every)
 
@@ -797,8 +799,8 @@ def case_registers(builder):
             builder.write_reg(address, value)
         builder.regs(every)
     builder.write_reg(REG_STEP, 0x00002266)
-    builder.write_reg(REG_H0_DEFAULT, 0x1C)
-    builder.regs([REG_STEP, REG_H0_DEFAULT])
+    builder.write_reg(REG_UNMAPPED, 0x1C)
+    builder.regs([REG_STEP, REG_UNMAPPED])
 
     # new preamble while idle, then bursts with it
     builder.write_reg(REG_PATTERN, 0x4E6B)
@@ -860,7 +862,7 @@ def build(name, taps=4):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--taps", type=int, default=4, help="FFE_TAPS of the cases (3 to 5)")
+    parser.add_argument("--taps", type=int, default=3, help="FFE_TAPS of the cases (3 to 5)")
     parser.add_argument("--case", action="append", help="build only this case (repeatable)")
     args = parser.parse_args()
 

@@ -2,14 +2,13 @@
 
 from datapath import Datapath, tap_word
 from timing import (
-    ANN_MIN_LEAD, ANN_MIN_PREAMBLE, HALF_RANGE, INIT_CLOCKS, QUEUE_DEPTH, RECALL_LEAD,
+    ANN_MIN_LEAD, ANN_MIN_PAYLOAD, ANN_MIN_PREAMBLE, HALF_RANGE, INIT_CLOCKS, QUEUE_DEPTH, RECALL_LEAD,
     TIME_MASK,
 )
 
 # register map
 REG_ID = 0x00
 REG_STEP = 0x01
-REG_H0_DEFAULT = 0x02
 REG_PATTERN = 0x03
 REG_STATUS = 0x04
 REG_TIME = 0x05
@@ -19,7 +18,7 @@ REG_GUARD = 0x08
 REG_QUEUE = 0x09
 
 STEP_RESET = 0x00002266
-H0_DEFAULT_RESET = 0x20
+H0_DEFAULT = 0x20
 PATTERN_RESET = 0x135F
 STEP_FIELDS = 0x7777
 
@@ -108,7 +107,6 @@ class KainjiModel:
 
         # registers
         self.step = STEP_RESET
-        self.h0_default = H0_DEFAULT_RESET
         self.pattern = PATTERN_RESET
         self.status = 0
         self.accepted = 0
@@ -153,8 +151,6 @@ class KainjiModel:
             return 0x4B450100 | self.taps
         if address == REG_STEP:
             return self.step
-        if address == REG_H0_DEFAULT:
-            return self.h0_default
         if address == REG_PATTERN:
             return self.pattern
         if address == REG_STATUS:
@@ -230,7 +226,7 @@ class KainjiModel:
         writeback_done = False
         mac_grant = False
         if self.init_count < INIT_CLOCKS:
-            self.tap_store[self.init_count] = default_tap_word(self.h0_default)
+            self.tap_store[self.init_count] = default_tap_word(H0_DEFAULT)
             self.init_count += 1
         else:
             head = self.queue[0] if self.queue else None
@@ -401,8 +397,6 @@ class KainjiModel:
         data = self.words[1]
         if address == REG_STEP:
             self.step = data & STEP_FIELDS
-        elif address == REG_H0_DEFAULT:
-            self.h0_default = data & 0xFF
         elif address == REG_PATTERN:
             self.pattern = data & 0xFFFF
         elif address == REG_STATUS:
@@ -414,7 +408,7 @@ class KainjiModel:
                              (body >> 16) & 0xFF, body & 0xFFFF)
         lead = (entry.start - now) & TIME_MASK
         flag = 0
-        if entry.preamble < ANN_MIN_PREAMBLE or entry.payload == 0:
+        if entry.preamble < ANN_MIN_PREAMBLE or entry.payload < ANN_MIN_PAYLOAD:
             flag = ST_BAD_ANN
         elif lead < ANN_MIN_LEAD:
             flag = ST_LATE

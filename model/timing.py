@@ -13,6 +13,7 @@ INIT_CLOCKS = 256
 # announcements, queue and recall
 ANN_MIN_LEAD = 16
 ANN_MIN_PREAMBLE = 16
+ANN_MIN_PAYLOAD = 2
 QUEUE_DEPTH = 4
 RECALL_LEAD = 24
 

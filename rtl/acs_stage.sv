@@ -1,10 +1,9 @@
-// One detector pipeline stage of two trellis steps, FIRST = 2 STAGE and FIRST + 1.
-// The register in front holds the last step of the stage before unresolved: its four gap
-// candidates, its predecessors and the branch metrics of our first step for both survivor
-// bits. We resolve them at once from registered selects, run the two steps, and pass our own
-// last step on in the same form, so no predecessor has to drive a wide mux before a register.
-// The survivor paths trail by two steps for the same reason, and the branch units work for
-// the next stage.
+// One detector stage of two trellis steps, FIRST = 2 STAGE and FIRST + 1.
+// The register in front holds the last step of the stage before unresolved (its four gap
+// candidates, its predecessors and our first branch metrics for both survivor bits), and we
+// resolve it from registered selects. The compares of the second step are made for all four
+// outcomes of the first step and picked afterwards. Path exchange trails by two steps, and the
+// branch units work for the next stage.
 module acs_stage #(
   parameter int STAGE = 0
 ) (
@@ -13,7 +12,8 @@ module acs_stage #(
   input  logic         scan_en,
   input  logic         adv,
   input  logic [35:0]  candidates_in,
-  input  logic [3:0]   pred_in,
+  input  logic [5:0]   pred_in,
+  input  logic [3:0]   select_in,
   input  logic [71:0]  branch_first_in,
   input  logic [71:0]  branch_second_in,
   input  logic [39:0]  level_in,
@@ -24,7 +24,8 @@ module acs_stage #(
   input  logic [31:0]  window_in,
   input  logic [63:0]  soft_in,
   output logic [35:0]  candidates_out,
-  output logic [3:0]   pred_out,
+  output logic [5:0]   pred_out,
+  output logic [3:0]   select_out,
   output logic [71:0]  branch_first_out,
   output logic [71:0]  branch_second_out,
   output logic [39:0]  level_out,
@@ -63,7 +64,8 @@ module acs_stage #(
   localparam int FORCED_LOW = FIRST + 4;
   localparam int FORCED_BITS = FORCED_LOW < 24 ? 24 - FORCED_LOW : 0;
   localparam int PRED_AT = 36;
-  localparam int FIRST_AT = PRED_AT + 4;
+  localparam int SELECT_AT = PRED_AT + 6;
+  localparam int FIRST_AT = SELECT_AT + 4;
   localparam int SECOND_AT = FIRST_AT + (HAS_NEXT ? 72 : 0);
   localparam int LEVEL_AT = SECOND_AT + (HAS_NEXT ? 72 : 0);
   localparam int Y_AT = LEVEL_AT + (KEEP_LEVEL ? 40 : 0);
@@ -101,22 +103,27 @@ module acs_stage #(
       return following[lane*8 +: 8];
   endfunction
 
-  // branch options {a, s, b} to metrics {s, a} for survivor bits b of the two old states
-  function automatic logic [35:0] select_branch(input logic [71:0] options, input logic [1:0] survivor);
+  // branch options {a, s, b} to metrics {s, a}, survivor bits b of the two old states given
+  // separately for the branches to +1 and to -1
+  function automatic logic [35:0] select_branch(input logic [71:0] options, input logic [1:0] to_plus,
+                                                input logic [1:0] to_minus);
     logic [35:0] branch;
 
     for (int old = 0; old < 2; old++) begin
-      for (int symbol = 0; symbol < 2; symbol++)
-        branch[(old*2 + symbol)*9 +: 9] = options[(symbol*4 + old*2 + int'(survivor[old]))*9 +: 9];
+      branch[(old*2 + 1)*9 +: 9] = options[(4 + old*2 + int'(to_plus[old]))*9 +: 9];
+      branch[old*2*9 +: 9] = options[(old*2 + int'(to_minus[old]))*9 +: 9];
     end
     return branch;
   endfunction
 
   logic [WIDTH-1:0] stage_d;
   logic [WIDTH-1:0] stage_q;
+  logic [1:0]       prior_pred;
   logic [8:0]       gap_start;
   logic [8:0]       gap_mid;
+  logic [35:0]      candidates_first;
   logic [1:0]       pred_first;
+  logic [7:0]       guess_pred;
   logic [1:0]       pred_second;
   logic [35:0]      candidates_last;
   logic [71:0]      next_options;
@@ -125,23 +132,45 @@ module acs_stage #(
   logic [31:0]      window_newer;
   logic [63:0]      soft_last;
 
-  // last step of the stage before
-  assign gap_start = candidates_in[pred_in[3:2]*9 +: 9];
+  // The predecessors of step FIRST - 1 are registered three times (plain, inverted in
+  // pred_in[5:4] and one-hot in select_in) so that no flop drives a wide fanout. The inverted
+  // copy keeps synthesis from merging it with the plain one.
+  always_comb begin
+    gap_start = '0;
+    for (int index = 0; index < 4; index++)
+      gap_start = gap_start | (candidates_in[index*9 +: 9] & {9{select_in[index]}});
+  end
+
+  assign prior_pred = {select_in[3] | select_in[2], select_in[3] | select_in[1]};
 
   // first step
   acs_step u_first (
     .gap_in     (gap_start),
-    .branch     (select_branch(branch_first_in, pred_in[3:2])),
+    .branch     (select_branch(branch_first_in, pred_in[3:2], ~pred_in[5:4])),
     .pred       (pred_first),
-    .candidates (),
+    .candidates (candidates_first),
     .gap_out    (gap_mid)
   );
 
-  // second step, survivor bits from the first
+  // Second step compares for each outcome of the first, which keeps the gap mux and the branch
+  // select off the longest path. Only the compare outputs of these copies are used.
+  for (genvar outcome = 0; outcome < 4; outcome++) begin : g_guess
+    acs_step u_guess (
+      .gap_in     (candidates_first[outcome*9 +: 9]),
+      .branch     (select_branch(branch_second_in, 2'(outcome), 2'(outcome))),
+      .pred       (guess_pred[outcome*2 +: 2]),
+      .candidates (),
+      .gap_out    ()
+    );
+  end
+
+  assign pred_second = guess_pred[pred_first*2 +: 2];
+
+  // second step gap candidates
   acs_step u_second (
     .gap_in     (gap_mid),
-    .branch     (select_branch(branch_second_in, pred_first)),
-    .pred       (pred_second),
+    .branch     (select_branch(branch_second_in, pred_first, pred_first)),
+    .pred       (),
     .candidates (candidates_last),
     .gap_out    ()
   );
@@ -185,9 +214,9 @@ module acs_stage #(
 
   always_comb begin
     for (int symbol = 0; symbol < 2; symbol++) begin
-      window_newer[symbol*16 +: 16] = pred_in[2 + symbol] ? window_older[31:16] : window_older[15:0];
+      window_newer[symbol*16 +: 16] = prior_pred[symbol] ? window_older[31:16] : window_older[15:0];
       if (NEWER_LIVE)
-        window_newer[symbol*16 + NEWER_LANE] = pred_in[2 + symbol];
+        window_newer[symbol*16 + NEWER_LANE] = prior_pred[symbol];
     end
   end
 
@@ -204,7 +233,8 @@ module acs_stage #(
   always_comb begin
     stage_d = '0;
     stage_d[35:0] = candidates_last;
-    stage_d[PRED_AT +: 4] = {pred_second, pred_first};
+    stage_d[PRED_AT +: 6] = {~pred_second, pred_second, pred_first};
+    stage_d[SELECT_AT +: 4] = 4'(1) << pred_second;
     stage_d[Y_AT +: 128] = y_in;
     if (HAS_NEXT) begin
       stage_d[FIRST_AT +: 72] = next_options;
@@ -238,7 +268,8 @@ module acs_stage #(
 
   always_comb begin
     candidates_out = stage_q[35:0];
-    pred_out = stage_q[PRED_AT +: 4];
+    pred_out = stage_q[PRED_AT +: 6];
+    select_out = stage_q[SELECT_AT +: 4];
     y_out = stage_q[Y_AT +: 128];
     branch_first_out = '0;
     branch_second_out = '0;

@@ -36,13 +36,33 @@ module acs_step (
     return {(first[8:0] & second[8:0]) | (first[8:0] & third[8:0]) | (second[8:0] & third[8:0]), low_in};
   endfunction
 
+  // The carry tree is written out as Sklansky, because the ripple adder that synthesis made of a
+  // plain + was the longest path of the stage.
   function automatic logic [9:0] add_rows(input logic [9:0] first, input logic [9:0] second,
                                           input logic [9:0] third, input logic low_in,
                                           input logic carry_in);
-    logic [10:0] total;
+    logic [9:0] sum;
+    logic [9:0] carry;
+    logic [9:0] generate_bits;
+    logic [9:0] propagate_bits;
 
-    total = {sum_row(first, second, third), 1'b1} + {carry_row(first, second, third, low_in), carry_in};
-    return total[10:1];
+    sum = sum_row(first, second, third);
+    carry = carry_row(first, second, third, low_in);
+    generate_bits = sum & carry;
+    propagate_bits = sum | carry;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; level < 4; level++) begin
+      for (int bit_index = 9; bit_index >= 0; bit_index--) begin
+        if (((bit_index >> level) & 1) == 1) begin
+          int low;
+
+          low = ((bit_index >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[low]);
+          propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[low];
+        end
+      end
+    end
+    return sum ^ carry ^ {generate_bits[8:0], carry_in};
   endfunction
 
   logic [9:0] gap_wide;

@@ -25,7 +25,6 @@ module burst_ctrl (
   output logic        mac_gnt,
   output logic [63:0] mac_rdata,
 
-  input  logic [7:0]  h0_default,
   input  logic [15:0] pattern,
 
   output logic        evt_late,
@@ -143,7 +142,7 @@ module burst_ctrl (
 
   assign ann_last_offset = {9'd0, ann_pre} + {1'b0, ann_len} - 17'd1 + {16'd0, ann_lane != 4'd0};
   assign ann_last = ann_start + {7'd0, ann_last_offset};
-  assign short_ann = ann_pre < 8'd16 || ann_len == 16'd0;
+  assign short_ann = ann_pre < 8'd16 || ann_len < 16'd2;
 
   assign flag_bad_ann = ann_valid & short_ann;
   assign flag_late = ann_valid & ~short_ann & too_late;
@@ -539,7 +538,7 @@ module burst_ctrl (
   logic [63:0] port_wdata;
   logic [63:0] init_word;
 
-  assign init_word = {h0_default, 40'd0, 8'h40, 8'd0};
+  assign init_word = {8'h20, 40'd0, 8'h40, 8'd0};
   assign mac_gnt = mac_req & ~rst & ~init_busy & ~recall & ~wb_request;
 
   assign port_ce = ~rst & (init_busy | recall | wb_request | mac_req);

@@ -61,7 +61,6 @@ module ffe #(
 
   logic [COEFFS-1:0][7:0]  coeff;
   logic [8*TAPS-1:0]       tap_bus;
-  logic [9*TAPS-1:0]       tap_less_bus;
 
   logic [1:0]              decisions_previous;
   logic [17:0]             decisions;
@@ -70,6 +69,7 @@ module ffe #(
   logic                    mask_last;
   logic [3:0]              mask_lane;
   logic [15:0]             lane_enable;
+  logic                    error_gclk;
   logic [15:0][COEFFS-1:0] plus;
   logic [15:0][COEFFS-1:0] minus;
 
@@ -127,6 +127,7 @@ module ffe #(
 
   // Products of words older than the delimiter are still in the pipe when the taps load.
   // They are held off until the delimiter word reaches the product stage, 24 cycles later.
+  // The word in the product stage during the load itself is dropped by tap_update.
   always_ff @(posedge clk) begin
     if (rst) begin
       since_load <= 5'd0;
@@ -204,7 +205,6 @@ module ffe #(
   // broadcast taps
   for (genvar j = 0; j < TAPS; j++) begin : g_tap_bus
     assign tap_bus[8*j +: 8] = coeff[j];
-    assign tap_less_bus[9*j +: 9] = {coeff[j][7], coeff[j]} - 9'd1;
   end
 
   // filter lanes, y(t) at M = t+5
@@ -224,7 +224,6 @@ module ffe #(
       .adv            (adv),
       .samples        (samples),
       .taps           (tap_bus),
-      .taps_minus_one (tap_less_bus),
       .y              (y_data[8*i +: 8])
     );
   end
@@ -263,47 +262,40 @@ module ffe #(
   assign mask_lane = tag_at[25][5:2];
 
   for (genvar i = 0; i < 16; i++) begin : g_enable
-    assign lane_enable[i] = mask_track & settled & ~load
+    assign lane_enable[i] = mask_track & settled
                           & (!mask_delim || 4'(i) >= mask_lane)
                           & (!mask_last || mask_lane == 4'd0 || 4'(i) < mask_lane);
   end
 
-  // error sign at M = t+25, products at M = t+26, two lanes per gate
-  for (genvar p = 0; p < 8; p++) begin : g_error_pair
-    logic gclk;
+  // error sign at M = t+25, products during M = t+25 into the sign-product registers
+  clock_gate u_error_gate (
+    .clk     (clk),
+    .en      (adv | rst),
+    .test_en (scan_en),
+    .gclk    (error_gclk)
+  );
 
-    clock_gate u_gate (
-      .clk     (clk),
-      .en      (adv | rst),
-      .test_en (scan_en),
-      .gclk    (gclk)
-    );
+  for (genvar i = 0; i < 16; i++) begin : g_error
+    logic [TAPS-1:0] sample_signs;
 
-    for (genvar q = 0; q < 2; q++) begin : g_error
-      localparam int I = 2 * p + q;
-
-      logic [TAPS-1:0] sample_signs;
-
-      for (genvar j = 0; j < TAPS; j++) begin : g_sign
-        assign sample_signs[j] = extended_signs[I+TAPS-1-j];
-      end
-
-      lms_lane #(
-        .FFE_TAPS (FFE_TAPS)
-      ) u_error (
-        .clk          (gclk),
-        .rst          (rst),
-        .y            (det_y[8*I +: 8]),
-        .symbols      ({decisions[I], decisions[I+1], decisions[I+2]}),
-        .h0           (h0),
-        .h1           (h1),
-        .h2           (h2),
-        .sample_signs (sample_signs),
-        .enable       (lane_enable[I]),
-        .plus         (plus[I]),
-        .minus        (minus[I])
-      );
+    for (genvar j = 0; j < TAPS; j++) begin : g_sign
+      assign sample_signs[j] = extended_signs[i+TAPS-1-j];
     end
+
+    lms_lane #(
+      .FFE_TAPS (FFE_TAPS)
+    ) u_error (
+      .clk          (error_gclk),
+      .y            (det_y[8*i +: 8]),
+      .symbols      ({decisions[i], decisions[i+1], decisions[i+2]}),
+      .h0           (h0),
+      .h1           (h1),
+      .h2           (h2),
+      .sample_signs (sample_signs),
+      .enable       (lane_enable[i]),
+      .plus         (plus[i]),
+      .minus        (minus[i])
+    );
   end
 
   // coefficients: taps, then h1 and h2

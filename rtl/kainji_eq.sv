@@ -1,6 +1,6 @@
 // Kainji-EQ burst-mode equalizer and MLSE receiver, top level
 module kainji_eq #(
-  parameter int FFE_TAPS = 4
+  parameter int FFE_TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,7 +50,6 @@ module kainji_eq #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]  step;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0]   h0_default;
   logic [15:0]  pattern;
 
   // MAC tap-store access
@@ -167,7 +166,6 @@ module kainji_eq #(
     .mac_gnt       (mac_gnt),
     .mac_rdata     (mac_rdata),
     .step          (step),
-    .h0_default    (h0_default),
     .pattern       (pattern),
     .evt_late      (evt_late),
     .evt_far       (evt_far),
@@ -203,7 +201,6 @@ module kainji_eq #(
     .mac_wdata     (mac_wdata),
     .mac_gnt       (mac_gnt),
     .mac_rdata     (mac_rdata),
-    .h0_default    (h0_default),
     .pattern       (pattern),
     .evt_late      (evt_late),
     .evt_far       (evt_far),

@@ -1,9 +1,8 @@
-// Error sign and sign-sign products of one lane; clk is gated by the parent
+// Error sign of one lane and its sign-sign products in the next cycle; clk is gated by the parent
 module lms_lane #(
   parameter int FFE_TAPS = 4
 ) (
   input  logic                clk,
-  input  logic                rst,
   input  logic [7:0]          y,
   input  logic [2:0]          symbols,
   input  logic [7:0]          h0,
@@ -39,14 +38,7 @@ module lms_lane #(
   // products, negated for the taps
   assign tap_positive = sample_signs ^ {FFE_TAPS{error_negative}};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      plus <= '0;
-      minus <= '0;
-    end else begin
-      plus <= {(FFE_TAPS+2){enable}} & {channel_positive, tap_positive};
-      minus <= {(FFE_TAPS+2){enable}} & ~{channel_positive, tap_positive};
-    end
-  end
+  assign plus = {(FFE_TAPS+2){enable}} & {channel_positive, tap_positive};
+  assign minus = {(FFE_TAPS+2){enable}} & ~{channel_positive, tap_positive};
 
 endmodule

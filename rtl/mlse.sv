@@ -34,21 +34,26 @@ module mlse (
   logic [23:0]  forced;
   logic [23:0]  known;
   logic         slicer;
-  logic [71:0]  start_options;
-  logic [35:0]  start_branch;
+  logic [71:0]  first_options;
   logic [71:0]  second_options;
-  logic [35:0]  block_first;
+  logic         block_slicer;
+  logic [71:0]  block_first;
   logic [71:0]  block_second;
   logic [39:0]  block_level;
   logic [127:0] block_y;
   logic [21:0]  block_forced;
   logic [21:0]  block_known;
+  logic [8:0]   gap_final;
+  logic [31:0]  window_older;
+  logic [31:0]  window_final;
   logic [15:0]  decision;
   logic [79:0]  soft_signed;
 
   // stage buses, index s is the register in front of stage s
-  logic [8:0]   gap_bus           [17];
-  logic [35:0]  branch_first_bus  [17];
+  logic [35:0]  candidates_bus    [17];
+  logic [5:0]   pred_bus          [17];
+  logic [3:0]   select_bus        [17];
+  logic [71:0]  branch_first_bus  [17];
   logic [71:0]  branch_second_bus [17];
   logic [39:0]  level_bus         [17];
   logic [127:0] y_bus             [17];
@@ -122,7 +127,7 @@ module mlse (
 
   branch_unit #(
     .TAPS (1'b1)
-  ) u_start_branch (
+  ) u_first_branch (
     .y      (block_y[8*8 +: 8]),
     .level  ('0),
     .h0     (h0),
@@ -130,7 +135,7 @@ module mlse (
     .h2     (h2),
     .forced (forced[0]),
     .known  (known[0]),
-    .branch (start_options)
+    .branch (first_options)
   );
 
   branch_unit #(
@@ -146,29 +151,23 @@ module mlse (
     .branch (second_options)
   );
 
-  for (genvar old = 0; old < 2; old++) begin : g_start_select
-    for (genvar symbol = 0; symbol < 2; symbol++) begin : g_symbol
-      localparam int OPTION = symbol * 4 + old * 2;
-
-      assign start_branch[(old*2 + symbol)*9 +: 9] = slicer ?
-        start_options[(OPTION + 1)*9 +: 9] : start_options[OPTION*9 +: 9];
-    end
-  end
-
   // block register, M = t+7
   delay_pipe #(
-    .WIDTH (320),
+    .WIDTH (357),
     .DEPTH (1)
   ) u_block (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .adv     (adv),
-    .din     ({known[23:2], forced[23:2], y_hold, level, second_options, start_branch}),
-    .stages  ({block_known, block_forced, block_y, block_level, block_second, block_first})
+    .din     ({known[23:2], forced[23:2], y_hold, level, second_options, first_options, slicer}),
+    .stages  ({block_known, block_forced, block_y, block_level, block_second, block_first, block_slicer})
   );
 
-  assign gap_bus[0] = '0;
+  // Both metrics start at 0, and the slicer symbol stands in for the survivor bit of step 0.
+  assign candidates_bus[0] = '0;
+  assign pred_bus[0] = {{2{~block_slicer}}, {2{block_slicer}}, 2'b00};
+  assign select_bus[0] = 4'b0001;
   assign branch_first_bus[0] = block_first;
   assign branch_second_bus[0] = block_second;
   assign level_bus[0] = block_level;
@@ -195,7 +194,9 @@ module mlse (
       .rst               (rst),
       .scan_en           (scan_en),
       .adv               (adv),
-      .gap_in            (gap_bus[s]),
+      .candidates_in     (candidates_bus[s]),
+      .pred_in           (pred_bus[s]),
+      .select_in         (select_bus[s]),
       .branch_first_in   (branch_first_bus[s]),
       .branch_second_in  (branch_second_bus[s]),
       .level_in          (level_bus[s]),
@@ -205,7 +206,9 @@ module mlse (
       .known_in          (known_bus[s]),
       .window_in         (window_bus[s]),
       .soft_in           (soft_bus[s]),
-      .gap_out           (gap_bus[s+1]),
+      .candidates_out    (candidates_bus[s+1]),
+      .pred_out          (pred_bus[s+1]),
+      .select_out        (select_bus[s+1]),
       .branch_first_out  (branch_first_bus[s+1]),
       .branch_second_out (branch_second_bus[s+1]),
       .level_out         (level_bus[s+1]),
@@ -217,8 +220,18 @@ module mlse (
     );
   end
 
-  // final state, decisions and signed soft values
-  assign decision = gap_bus[16][8] ? window_bus[16][15:0] : window_bus[16][31:16];
+  // exchanges of steps 30 and 31, final state
+  assign gap_final = candidates_bus[16][pred_bus[16][3:2]*9 +: 9];
+
+  always_comb begin
+    for (int symbol = 0; symbol < 2; symbol++)
+      window_older[symbol*16 +: 16] = pred_bus[16][symbol] ? window_bus[16][31:16] : window_bus[16][15:0];
+    for (int symbol = 0; symbol < 2; symbol++)
+      window_final[symbol*16 +: 16] = pred_bus[16][2 + symbol] ? window_older[31:16] : window_older[15:0];
+  end
+
+  // decisions and signed soft values
+  assign decision = gap_final[8] ? window_final[15:0] : window_final[31:16];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_soft
     logic [3:0] size;

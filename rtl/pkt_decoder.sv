@@ -36,7 +36,6 @@ module pkt_decoder #(
   input  logic [63:0] mac_rdata,
 
   output logic [15:0] step,
-  output logic [7:0]  h0_default,
   output logic [15:0] pattern,
 
   input  logic        evt_late,
@@ -302,7 +301,6 @@ module pkt_decoder #(
     .guard_recall  (guard_recall),
     .guard_wb      (guard_wb),
     .step          (step),
-    .h0_default    (h0_default),
     .pattern       (pattern)
   );
 

@@ -29,13 +29,11 @@ module reg_file #(
   input  logic [7:0]  guard_wb,
 
   output logic [15:0] step,
-  output logic [7:0]  h0_default,
   output logic [15:0] pattern
 );
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STEP = 8'h01;
-  localparam logic [7:0] ADDR_H0_DEFAULT = 8'h02;
   localparam logic [7:0] ADDR_PATTERN = 8'h03;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
   localparam logic [7:0] ADDR_TIME = 8'h05;
@@ -54,7 +52,7 @@ module reg_file #(
   logic [2:0] step_track_ffe;
   logic [2:0] step_track_ch;
 
-  assign setting_write = wr_en && (addr == ADDR_STEP || addr == ADDR_H0_DEFAULT || addr == ADDR_PATTERN);
+  assign setting_write = wr_en && (addr == ADDR_STEP || addr == ADDR_PATTERN);
 
   clock_gate u_setting_gate (
     .clk     (clk),
@@ -69,7 +67,6 @@ module reg_file #(
       step_train_ch <= 3'd6;
       step_track_ffe <= 3'd2;
       step_track_ch <= 3'd2;
-      h0_default <= 8'h20;
       pattern <= 16'h135F;
     end else begin
       if (addr == ADDR_STEP) begin
@@ -77,9 +74,6 @@ module reg_file #(
         step_train_ch <= wr_data[6:4];
         step_track_ffe <= wr_data[10:8];
         step_track_ch <= wr_data[14:12];
-      end
-      if (addr == ADDR_H0_DEFAULT) begin
-        h0_default <= wr_data[7:0];
       end
       if (addr == ADDR_PATTERN) begin
         pattern <= wr_data[15:0];
@@ -157,7 +151,6 @@ module reg_file #(
     case (addr)
       ADDR_ID: rd_data = ID_VALUE;
       ADDR_STEP: rd_data = {16'd0, step};
-      ADDR_H0_DEFAULT: rd_data = {24'd0, h0_default};
       ADDR_PATTERN: rd_data = {16'd0, pattern};
       ADDR_STATUS: rd_data = {23'd0, init_done, 1'b0, status};
       ADDR_TIME: rd_data = {8'd0, time_base};

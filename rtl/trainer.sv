@@ -59,12 +59,12 @@ module trainer #(
   logic [7:0]             h0;
   logic [COEFFS-1:0][7:0] coeff;
   logic [8*TAPS-1:0]      tap_bus;
-  logic [9*TAPS-1:0]      tap_less_bus;
   logic [3:0][7:0]        y;
   logic [3:0]             agree;
   logic [2:0]             agree_count;
   logic [3:0][COEFFS-1:0] plus;
   logic [3:0][COEFFS-1:0] minus;
+  logic                   error_gclk;
 
   // word w and the end of word w-1 during T = w+1
   delay_pipe #(
@@ -125,6 +125,7 @@ module trainer #(
   assign mask_6 = control_6[SPAN+6 +: 4];
 
   // Products of words older than S are held off until word S reaches the product stage.
+  // The word in the product stage during the load itself is dropped by tap_update.
   always_ff @(posedge clk) begin
     if (rst) begin
       since_load <= 3'd0;
@@ -150,7 +151,6 @@ module trainer #(
   // broadcast taps
   for (genvar j = 0; j < TAPS; j++) begin : g_tap_bus
     assign tap_bus[8*j +: 8] = coeff[j];
-    assign tap_less_bus[9*j +: 9] = {coeff[j][7], coeff[j]} - 9'd1;
   end
 
   // four filter lanes, y_tr(w) at T = w+5
@@ -170,7 +170,6 @@ module trainer #(
       .adv            (adv),
       .samples        (samples),
       .taps           (tap_bus),
-      .taps_minus_one (tap_less_bus),
       .y              (y[q])
     );
 
@@ -193,42 +192,35 @@ module trainer #(
     end
   end
 
-  // error sign at T = w+6, products at T = w+7, two lanes per gate
-  for (genvar p = 0; p < 2; p++) begin : g_error_pair
-    logic gclk;
+  // error sign at T = w+6, products during T = w+6 into the sign-product registers
+  clock_gate u_error_gate (
+    .clk     (clk),
+    .en      (adv | rst),
+    .test_en (scan_en),
+    .gclk    (error_gclk)
+  );
 
-    clock_gate u_gate (
-      .clk     (clk),
-      .en      (adv | rst),
-      .test_en (scan_en),
-      .gclk    (gclk)
-    );
+  for (genvar q = 0; q < 4; q++) begin : g_error
+    logic [TAPS-1:0] sample_signs;
 
-    for (genvar s = 0; s < 2; s++) begin : g_error
-      localparam int Q = 2 * p + s;
-
-      logic [TAPS-1:0] sample_signs;
-
-      for (genvar j = 0; j < TAPS; j++) begin : g_sign
-        assign sample_signs[j] = signs_6[Q+TAPS-1-j];
-      end
-
-      lms_lane #(
-        .FFE_TAPS (FFE_TAPS)
-      ) u_error (
-        .clk          (gclk),
-        .rst          (rst),
-        .y            (y[Q]),
-        .symbols      ({reference_5[Q], reference_5[Q+1], reference_5[Q+2]}),
-        .h0           (h0),
-        .h1           (trn_b_h1),
-        .h2           (trn_b_h2),
-        .sample_signs (sample_signs),
-        .enable       (mask_6[Q] & settled & ~trn_load),
-        .plus         (plus[Q]),
-        .minus        (minus[Q])
-      );
+    for (genvar j = 0; j < TAPS; j++) begin : g_sign
+      assign sample_signs[j] = signs_6[q+TAPS-1-j];
     end
+
+    lms_lane #(
+      .FFE_TAPS (FFE_TAPS)
+    ) u_error (
+      .clk          (error_gclk),
+      .y            (y[q]),
+      .symbols      ({reference_5[q], reference_5[q+1], reference_5[q+2]}),
+      .h0           (h0),
+      .h1           (trn_b_h1),
+      .h2           (trn_b_h2),
+      .sample_signs (sample_signs),
+      .enable       (mask_6[q] & settled),
+      .plus         (plus[q]),
+      .minus        (minus[q])
+    );
   end
 
   // coefficients: taps, then h1 and h2

@@ -244,7 +244,7 @@ module kainji_eq_tb;
       previous_valid = 1'b0;
 
     // bad, late, far
-    if (preamble < 16 || payload == 0)
+    if (preamble < 16 || payload < 2)
       return;
     if (lead < 16 || lead > (1 << 23))
       return;

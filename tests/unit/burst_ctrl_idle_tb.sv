@@ -70,7 +70,6 @@ module burst_ctrl_idle_tb;
     .mac_wdata     (64'd0),
     .mac_gnt       (mac_gnt),
     .mac_rdata     (mac_rdata),
-    .h0_default    (8'h20),
     .pattern       (16'h135F),
     .evt_late      (evt_late),
     .evt_far       (evt_far),
