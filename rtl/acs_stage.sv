@@ -88,8 +88,9 @@ module acs_stage #(
       return size[6:3] + 4'(round);
   endfunction
 
-  // Steps 0 to 7 lie in the word before ours. That word is in our own output register during
-  // this cycle, one block ahead, so the warm-up symbols need not be carried.
+  // Steps 0 to 7 lie in the word before ours and steps 24 to 31 in the word after. During this
+  // cycle those words sit in our own output register, one block ahead, and in the register in
+  // front of the stage before, one block behind, so neither has to travel with the block.
   function automatic logic [7:0] symbol_y(input int step, input logic [127:0] previous,
                                           input logic [127:0] current, input logic [127:0] following);
     int lane;

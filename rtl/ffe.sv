@@ -41,12 +41,12 @@ module ffe #(
   logic                    active;
   logic                    present;
   logic                    track;
-  logic [7*25-1:0]         tag_stages;
-  logic [25:1][6:0]        tag_at;
+  logic [7*24-1:0]         tag_stages;
+  logic [24:1][6:0]        tag_at;
   logic                    load;
   logic                    capture;
   logic [4:0]              since_load;
-  logic                    settled;
+  logic                    settling;
 
   logic [95:0]             word_next;
   logic [95+TAIL:0]        window;
@@ -60,7 +60,6 @@ module ffe #(
   logic [COEFFS-1:0][7:0]  handoff_coeff;
 
   logic [COEFFS-1:0][7:0]  coeff;
-  logic [8*TAPS-1:0]       tap_bus;
 
   logic [1:0]              decisions_previous;
   logic [17:0]             decisions;
@@ -68,6 +67,7 @@ module ffe #(
   logic                    mask_delim;
   logic                    mask_last;
   logic [3:0]              mask_lane;
+  logic [15:0]             lane_payload;
   logic [15:0]             lane_enable;
   logic                    error_gclk;
   logic [15:0][COEFFS-1:0] plus;
@@ -102,7 +102,7 @@ module ffe #(
   // tag pipe, stage k holds word t at M = t+k
   delay_pipe #(
     .WIDTH      (7),
-    .DEPTH      (25),
+    .DEPTH      (24),
     .RESETTABLE (1'b1)
   ) u_tag_pipe (
     .clk     (clk),
@@ -113,7 +113,7 @@ module ffe #(
     .stages  (tag_stages)
   );
 
-  for (genvar k = 1; k <= 25; k++) begin : g_tag_at
+  for (genvar k = 1; k <= 24; k++) begin : g_tag_at
     assign tag_at[k] = tag_stages[7*(k-1) +: 7];
   end
 
@@ -134,13 +134,11 @@ module ffe #(
     end else if (adv) begin
       if (load) begin
         since_load <= 5'd1;
-      end else if (!settled) begin
+      end else if (since_load != 5'd24) begin
         since_load <= since_load + 5'd1;
       end
     end
   end
-
-  assign settled = since_load == 5'd24;
 
   // hand-off bytes of words t_d-3 .. t_d-1
   for (genvar k = 1; k <= 3; k++) begin : g_handoff
@@ -159,6 +157,7 @@ module ffe #(
   assign handoff_onu = handoff[1][23:16];
   assign handoff_h0 = handoff[1][15:8];
 
+  // c0 follows ONU, h0, h1 and h2 in the hand-off byte order
   for (genvar j = 0; j < TAPS; j++) begin : g_handoff_tap
     localparam int WORD = (j + 4) / 3 + 1;
     localparam int BYTE = 2 - (j + 4) % 3;
@@ -202,11 +201,6 @@ module ffe #(
 
   assign extended = {word_next[5:0], window[95:0], window[96 +: TAIL]};
 
-  // broadcast taps
-  for (genvar j = 0; j < TAPS; j++) begin : g_tap_bus
-    assign tap_bus[8*j +: 8] = coeff[j];
-  end
-
   // filter lanes, y(t) at M = t+5
   for (genvar i = 0; i < 16; i++) begin : g_lane
     logic [6*TAPS-1:0] samples;
@@ -223,7 +217,7 @@ module ffe #(
       .scan_en        (scan_en),
       .adv            (adv),
       .samples        (samples),
-      .taps           (tap_bus),
+      .taps           (coeff[TAPS-1:0]),
       .y              (y_data[8*i +: 8])
     );
   end
@@ -243,6 +237,7 @@ module ffe #(
     .stages  (sign_stages)
   );
 
+  // word t+1, word t and the end of word t-1 during M = t+25
   assign extended_signs = {sign_stages[16*21], sign_stages[16*22 +: 16],
                            sign_stages[16*24-1 -: TAPS-2]};
 
@@ -255,17 +250,30 @@ module ffe #(
 
   assign decisions = {det_dec, decisions_previous};
 
-  // payload lanes of word t during M = t+25
-  assign mask_track = tag_at[25][6];
-  assign mask_delim = tag_at[25][0];
-  assign mask_last = tag_at[25][1];
-  assign mask_lane = tag_at[25][5:2];
+  // payload lanes of word t, registered for M = t+25
+  assign mask_track = tag_at[24][6];
+  assign mask_delim = tag_at[24][0];
+  assign mask_last = tag_at[24][1];
+  assign mask_lane = tag_at[24][5:2];
+  assign settling = load || since_load < 5'd23;
 
   for (genvar i = 0; i < 16; i++) begin : g_enable
-    assign lane_enable[i] = mask_track & settled
-                          & (!mask_delim || 4'(i) >= mask_lane)
-                          & (!mask_last || mask_lane == 4'd0 || 4'(i) < mask_lane);
+    assign lane_payload[i] = mask_track & ~settling
+                           & (!mask_delim || 4'(i) >= mask_lane)
+                           & (!mask_last || mask_lane == 4'd0 || 4'(i) < mask_lane);
   end
+
+  delay_pipe #(
+    .WIDTH      (16),
+    .RESETTABLE (1'b1)
+  ) u_enable (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .adv     (adv),
+    .din     (lane_payload),
+    .stages  (lane_enable)
+  );
 
   // error sign at M = t+25, products during M = t+25 into the sign-product registers
   clock_gate u_error_gate (

@@ -19,9 +19,11 @@ module tap_update #(
 );
 
   // The parent gates clk with adv | rst, so every edge seen here advances and adv is not needed.
+
   // plus and minus are the products of the word entering the sign-product register at the
   // next edge. The register keeps them as the two rows of their count, which takes the
   // counter tree out of the accumulator cycle.
+
   // V and R keep 17 bits instead of 20. Past the clamp the count grows by at most two
   // increments of 16 << 7 before the reload, so it stays within -36864..36863 and 17 bits
   // hold it exactly.

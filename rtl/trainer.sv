@@ -46,9 +46,8 @@ module trainer #(
   logic [3:0]             mask_2;
   logic                   pwin_2;
   logic [SPAN-1:0]        signs_2;
-  logic [4*CONTROL-1:0]   control_stages;
+  logic [3*CONTROL-1:0]   control_stages;
   logic [CONTROL-1:0]     control_5;
-  logic [CONTROL-1:0]     control_6;
   logic [5:0]             reference_5;
   logic                   pwin_5;
   logic [3:0]             mask_6;
@@ -58,7 +57,6 @@ module trainer #(
   logic                   settled;
   logic [7:0]             h0;
   logic [COEFFS-1:0][7:0] coeff;
-  logic [8*TAPS-1:0]      tap_bus;
   logic [3:0][7:0]        y;
   logic [3:0]             agree;
   logic [2:0]             agree_count;
@@ -81,6 +79,9 @@ module trainer #(
   // group window and reference, selected when the controls of word w arrive
   assign extended = {live_data[5:0], held[95:0], held[96 +: TAIL]};
   assign window_next = extended[24*trn_group +: 6*SPAN];
+
+  // The reference repeats every 16 symbols, so a[n-1] and a[n-2] of lanes 0 and 1 are
+  // taken from lanes 15 and 14 of the same word.
   assign reference_twice = {trn_ref, trn_ref};
   assign reference_next = reference_twice[4*trn_group+14 +: 6];
 
@@ -107,7 +108,7 @@ module trainer #(
   // controls of word w, stage k during T = w+2+k
   delay_pipe #(
     .WIDTH (CONTROL),
-    .DEPTH (4)
+    .DEPTH (3)
   ) u_control (
     .clk     (clk),
     .rst     (rst),
@@ -118,11 +119,8 @@ module trainer #(
   );
 
   assign control_5 = control_stages[2*CONTROL +: CONTROL];
-  assign control_6 = control_stages[3*CONTROL +: CONTROL];
   assign reference_5 = control_5[SPAN +: 6];
   assign pwin_5 = control_5[SPAN+10];
-  assign signs_6 = control_6[SPAN-1:0];
-  assign mask_6 = control_6[SPAN+6 +: 4];
 
   // Products of words older than S are held off until word S reaches the product stage.
   // The word in the product stage during the load itself is dropped by tap_update.
@@ -148,11 +146,6 @@ module trainer #(
     end
   end
 
-  // broadcast taps
-  for (genvar j = 0; j < TAPS; j++) begin : g_tap_bus
-    assign tap_bus[8*j +: 8] = coeff[j];
-  end
-
   // four filter lanes, y_tr(w) at T = w+5
   for (genvar q = 0; q < 4; q++) begin : g_lane
     logic [6*TAPS-1:0] samples;
@@ -169,7 +162,7 @@ module trainer #(
       .scan_en        (scan_en),
       .adv            (adv),
       .samples        (samples),
-      .taps           (tap_bus),
+      .taps           (coeff[TAPS-1:0]),
       .y              (y[q])
     );
 
@@ -199,6 +192,11 @@ module trainer #(
     .test_en (scan_en),
     .gclk    (error_gclk)
   );
+
+  always_ff @(posedge error_gclk) begin
+    mask_6 <= control_5[SPAN+6 +: 4];
+    signs_6 <= control_5[SPAN-1:0];
+  end
 
   for (genvar q = 0; q < 4; q++) begin : g_error
     logic [TAPS-1:0] sample_signs;
@@ -269,6 +267,7 @@ module trainer #(
     );
   end
 
+  // broadcast values
   for (genvar j = 0; j < 5; j++) begin : g_b_tap
     assign trn_b_taps[8*j +: 8] = j < TAPS ? coeff[j] : 8'h00;
   end
