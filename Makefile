@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/kainji_eq.toml
 
 .PHONY: all test model-check cases cases-check unit bench mutants early layout-check signoff clean
 
-all: place
+all: repair
 
 include flow/flow.mk
 
@@ -33,10 +33,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/kainji_eq/place.odb --out $(BUILD)/signoff-early
+early: repair
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/kainji_eq/repair.odb --out $(BUILD)/signoff-early
 
-layout-check: place
+layout-check: repair
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/kainji_eq
 
 # the command that CI runs

@@ -75,7 +75,7 @@ Stage                                                  Register holds word t at 
 =====================================================  ==========================  ==========
 input register                                         ``T = t``                   (input)
 delay line, both ranks and read capture                ``M = t``                   256
-FFE window (word t), window (word t+1 arrives)         ``M = t+1``, ``t+2``        1
+FFE window (word t), window (word t+1 arrives)         ``M = t+1``, ``t+2``        2
 FFE partial products                                   ``M = t+3``                 1
 FFE compression                                        ``M = t+4``                 1
 FFE final add, rounding, saturation: ``y(t)``          ``M = t+5``                 1

@@ -1,4 +1,4 @@
-// Error sign of one lane and its sign-sign products in the next cycle; clk is gated by the parent
+// Error sign of one lane and its sign-sign products in the next cycle, on a clock gated by the parent
 module lms_lane #(
   parameter int FFE_TAPS = 4
 ) (
