@@ -20,7 +20,7 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q tests/cases $(BUILD)/cases
+	diff -r -q -x README.md tests/cases $(BUILD)/cases
 
 # unit benches
 unit:

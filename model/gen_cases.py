@@ -16,13 +16,14 @@ from kainji_model import (  # noqa: E402
     PATTERN_RESET, REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_ID, REG_PATTERN,
     REG_QUEUE, REG_STATUS, REG_STEP, REG_TIME, KainjiModel, burst_last_word,
 )
-from timing import HALF_RANGE, LATENCY, QUEUE_DEPTH, TIME_MASK  # noqa: E402
+from timing import DELAY_WORDS, HALF_RANGE, LATENCY, QUEUE_DEPTH, TIME_MASK  # noqa: E402
 
 REG_UNMAPPED = 0x02
 
 VALID_RATE = 12.4416 / 16
 RESET_CLOCKS = 8
 MAX_CASE_CLOCKS = 40000
+DENSE_BURSTS = 490
 
 
 def announce_words(onu, start, lane, preamble, payload):
@@ -453,6 +454,26 @@ def case_reset_traffic(builder):
     builder.flush()
     builder.regs([REG_BURSTS, REG_GUARD])
 
+    # resets with delimiter and last flags between the delay line and the output
+    # At full rate the reset lands one word after its target, so the delimiter sits in the
+    # stage given here. The burst placed right before the last one adds two flags 18 words
+    # further down the pipeline.
+    builder.valid_rate = 1.0
+    placements = [(2, 2, True), (4, 2, True), (6, 2, True), (12, 6, False), (13, 6, False),
+                  (14, 6, False), (15, 6, False), (16, 6, False), (18, 2, False)]
+    for stage, payload, pairs in placements:
+        plan = [{"onu": 0x41, "lane": 0, "preamble": 16, "payload": payload, "guard": 0}]
+        if pairs:
+            plan.insert(0, {"onu": 0x42, "lane": 0, "preamble": 16, "payload": 2, "guard": 24})
+        burst = builder.traffic(plan)[-1]
+        target = burst["start"] + burst["preamble"] + DELAY_WORDS + stage - 1
+        builder.run_until(lambda: builder.time >= target)
+        builder.reset(low=4, valid=0)
+        builder.wait_init()
+        builder.drain()
+    builder.valid_rate = VALID_RATE
+    builder.regs([REG_STATUS, REG_ANNOUNCE])
+
 
 def _first_taken(builder, packet_index):
     """Clock in which a packet word will be taken, found on a copy of the builder."""
@@ -600,6 +621,16 @@ def freeze(builder, clocks):
     return builder.time
 
 
+def _first_failure(builder, announcements):
+    """Send rejected announcements one at a time, reading and clearing STATUS after each."""
+    for start_word, preamble, payload in announcements:
+        builder.send(announce_words(0x7A, start_word, 0, preamble, payload))
+        builder.read_reg(REG_STATUS)
+        builder.write_reg(REG_STATUS, 0x7F)
+    builder.read_reg(REG_ANNOUNCE)
+    builder.drain()
+
+
 def case_limits(builder):
     start(builder)
     builder.traffic(builder.random_plan(1, [0x71], payload=(40, 60)))
@@ -629,9 +660,29 @@ def case_limits(builder):
     builder.regs([REG_STATUS])
     builder.flush()
 
+    # several checks fail, only the first one is flagged
+    burst = builder.traffic([{"onu": 0x73, "lane": 0, "preamble": 24, "payload": 60,
+                              "guard": 30}])[0]
+    builder.run_until(lambda: builder.time >= burst["start"] + 8)
+    now = freeze(builder, 150)
+    _first_failure(builder, [(now + 5, 16, 20), (now - 2, 16, 20), (now + 5, 15, 20),
+                             (now - 2, 16, 1)])
+    builder.valid_script = []
+    builder.flush()
+
+    ahead = max(builder.free_word(40), builder.time + 300)
+    builder.announce(0x74, ahead, 3, 16, 30)
+    builder.drain()
+    now = freeze(builder, 150)
+    _first_failure(builder, [(now + 5, 16, 20), (now - 3, 16, 20), (ahead - 10, 0, 20),
+                             (ahead + 1, 16, 1), (now + 9, 3, 0)])
+    builder.valid_script = []
+    builder.flush()
+
     # bad announcements and bad packets
     soon = builder.time + 500
-    for preamble, payload in ((15, 20), (0, 20), (16, 0), (255, 0), (16, 1)):
+    for preamble, payload in ((15, 20), (0, 20), (16, 0), (255, 0), (16, 1), (15, 1), (0, 0),
+                              (1, 0xFFFF), (2, 2), (4, 0x8000), (8, 0x100), (14, 3), (255, 1)):
         builder.send(announce_words(0x75, soon, 0, preamble, payload))
     builder.send([0x0000ABCD])
     builder.send([0x6123_4567, 0x1111_1111, 0x2222_2222])
@@ -693,6 +744,16 @@ def case_lanes(builder):
         builder.traffic(plan)
     builder.flush()
     builder.regs([REG_BURSTS, REG_GUARD])
+
+    # shortest bursts at full rate, until ANNOUNCE passes 512 accepted
+    builder.valid_script = [1] * 10000
+    lanes = [k % 16 for k in range(DENSE_BURSTS)]
+    plan = builder.random_plan(DENSE_BURSTS, onus, preamble=(16, 16), payload=(2, 2),
+                               guard=(0, 2), lanes=lanes)
+    builder.traffic(plan, lead=(60, 80))
+    builder.valid_script = []
+    builder.flush()
+    builder.regs([REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_STATUS])
 
 
 def case_gaps(builder):
@@ -833,6 +894,17 @@ def case_registers(builder):
     builder.traffic(builder.random_plan(3, [0xD2, 0xD1, 0xD2], payload=(60, 120)))
     builder.flush()
     builder.regs(every)
+
+    # stored taps and h0 at the top of their range, so both FFEs saturate
+    # The large postcursor tap trains into a large h1, which leaves this burst with exactly
+    # the 12 matches that the present check needs.
+    builder.write_reg(REG_STEP, 0x00002266)
+    builder.write_taps(0xD4, 0x7F00_0000_007F_7F7F)
+    builder.drain()
+    builder.traffic([{"onu": 0xD4, "lane": 6, "preamble": 64, "payload": 40, "guard": 30}])
+    builder.flush()
+    builder.read_taps(0xD4)
+    builder.regs([REG_STEP, REG_BURSTS, REG_STATUS])
 
 
 CASES = [

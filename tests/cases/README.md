@@ -31,14 +31,14 @@ and 1), where only `dec_first` and `dec_last` are checked.
 
 | Case            | Clocks | Bursts | What it covers                                                         |
 |-----------------|-------:|-------:|------------------------------------------------------------------------|
-| `workload`      |  38589 |     60 | 40 ONUs, random valid at 12.4416/16, reads of GUARD, BURSTS, ANNOUNCE, STATUS |
-| `reset_idle`    |   3292 |      8 | minimum reset with smp_valid low, word 0 and a packet in clock 0 after it |
-| `reset_traffic` |   3067 |     11 | resets with bursts in flight, a cut announcement, a held response       |
-| `reset_repeat`  |   6601 |     17 | 14 minimum resets on every clock of packet transfers and responses      |
-| `collisions`    |   3960 |     15 | recall, MAC access and stalls in neighbouring clocks, MAC writes to a burst in flight, writeback behind a recall, full response channel |
-| `limits`        |   3666 |     10 | lead 15/16 and 2^23/2^23+1, overlap, order, bad packets and announcements, full queue, W1C |
-| `lanes`         |   3572 |     32 | every start lane twice, first visits and trained ONUs                   |
-| `gaps`          |   4588 |     27 | fixed valid patterns (1101, 10, 100, long gaps) with bursts             |
-| `return`        |   2619 |     12 | ONUs back before their previous writeback, minimum guard and preamble   |
-| `absent`        |   3122 |      9 | announced bursts without transmission, stored taps survive             |
-| `registers`     |   3101 |      6 | every address read and written, STEP change during a burst, new PATTERN |
+| `workload`      |  38383 |     60 | 40 ONUs, random valid at 12.4416/16, reads of GUARD, BURSTS, ANNOUNCE, STATUS |
+| `reset_idle`    |   3453 |      8 | minimum reset with smp_valid low, word 0 and a packet in clock 0 after it |
+| `reset_traffic` |   8578 |     23 | resets with bursts in flight, a cut announcement, a held response, resets with a delimiter or last-word flag in every FFE and detector stage |
+| `reset_repeat`  |   7175 |     17 | 14 minimum resets on every clock of packet transfers and responses      |
+| `collisions`    |   3959 |     15 | recall, MAC access and stalls in neighbouring clocks, MAC writes to a burst in flight, writeback behind a recall, full response channel |
+| `limits`        |   5098 |     12 | lead 15/16 and 2^23/2^23+1, overlap, order, announcements failing several checks at once, 32 rejections, bad packets, full queue, W1C |
+| `lanes`         |  13778 |    522 | every start lane twice, first visits and trained ONUs, then 490 shortest bursts at full rate so ANNOUNCE counts past 512 |
+| `gaps`          |   4632 |     27 | fixed valid patterns (1101, 10, 100, long gaps) with bursts             |
+| `return`        |   2582 |     12 | ONUs back before their previous writeback, minimum guard and preamble   |
+| `absent`        |   3102 |      9 | announced bursts without transmission, stored taps survive             |
+| `registers`     |   3565 |      7 | every address read and written, STEP change during a burst, new PATTERN, saturated FFE outputs |
