@@ -455,9 +455,9 @@ def case_reset_traffic(builder):
     builder.regs([REG_BURSTS, REG_GUARD])
 
     # resets with delimiter and last flags between the delay line and the output
-    # At full rate the reset lands one word after its target, so the delimiter sits in the
-    # stage given here. The burst placed right before the last one adds two flags 18 words
-    # further down the pipeline.
+    # At full rate the reset lands one word after its target, so the delimiter is the given
+    # number of words past the delay-line output. The burst placed right before the last one
+    # adds two flags 18 words further on.
     builder.valid_rate = 1.0
     placements = [(2, 2, True), (4, 2, True), (6, 2, True), (12, 6, False), (13, 6, False),
                   (14, 6, False), (15, 6, False), (16, 6, False), (18, 2, False)]
@@ -746,12 +746,12 @@ def case_lanes(builder):
     builder.regs([REG_BURSTS, REG_GUARD])
 
     # shortest bursts at full rate, until ANNOUNCE passes 512 accepted
-    builder.valid_script = [1] * 10000
+    builder.valid_rate = 1.0
     lanes = [k % 16 for k in range(DENSE_BURSTS)]
     plan = builder.random_plan(DENSE_BURSTS, onus, preamble=(16, 16), payload=(2, 2),
                                guard=(0, 2), lanes=lanes)
     builder.traffic(plan, lead=(60, 80))
-    builder.valid_script = []
+    builder.valid_rate = VALID_RATE
     builder.flush()
     builder.regs([REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_STATUS])
 

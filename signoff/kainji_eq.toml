@@ -37,3 +37,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# coverage
+[[coverage.exclude]]
+module = "pkt_decoder"
+text = ["default:"]
+reason = "the decoder state has seven codes in three bits, and no input leads to the unused code"

@@ -37,7 +37,7 @@ and 1), where only `dec_first` and `dec_last` are checked.
 | `reset_repeat`  |   7175 |     17 | 14 minimum resets on every clock of packet transfers and responses      |
 | `collisions`    |   3959 |     15 | recall, MAC access and stalls in neighbouring clocks, MAC writes to a burst in flight, writeback behind a recall, full response channel |
 | `limits`        |   5098 |     12 | lead 15/16 and 2^23/2^23+1, overlap, order, announcements failing several checks at once, 32 rejections, bad packets, full queue, W1C |
-| `lanes`         |  13778 |    522 | every start lane twice, first visits and trained ONUs, then 490 shortest bursts at full rate so ANNOUNCE counts past 512 |
+| `lanes`         |  13776 |    522 | every start lane twice, first visits and trained ONUs, then 490 shortest bursts at full rate so ANNOUNCE counts past 512 |
 | `gaps`          |   4632 |     27 | fixed valid patterns (1101, 10, 100, long gaps) with bursts             |
 | `return`        |   2582 |     12 | ONUs back before their previous writeback, minimum guard and preamble   |
 | `absent`        |   3102 |      9 | announced bursts without transmission, stored taps survive             |
