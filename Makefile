@@ -4,7 +4,7 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/kainji_eq.toml
 
-.PHONY: all test model-check cases cases-check unit bench mutants early layout-check signoff clean
+.PHONY: all test model-check cases cases-check unit bench mutants early layout-check power-sources picture clean
 
 all: repair
 
@@ -28,7 +28,7 @@ unit:
 
 # sign-off groups
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
@@ -44,3 +44,11 @@ test: model-check cases-check unit bench mutants early layout-check
 
 clean:
 	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit
+
+# generated: SoC connection points for the IR analysis, from the power grid
+power-sources: pdn
+	$(PYTHON) flow/power_sources.py $(BUILD)/kainji_eq/pdn.odb signoff/power_sources.toml
+
+# generated: placement picture for the README
+picture: repair
+	$(PYTHON) flow/plot_place.py $(BUILD)/kainji_eq/repair.odb doc/img/place.png

@@ -155,7 +155,9 @@ set store_width 16.72
 set store_height 42.0
 
 # The first rank sits west of the channel with its pins turned east, the second east of it with pins west.
-set channel_centre [expr {max($core_llx + 0.3 * $core_width, \
+# The channel lies just west of the middle, where placement puts the read capture and the FFE
+# window. At 30% of the width the east ranks had their logic behind them.
+set channel_centre [expr {max($core_llx + 0.45 * $core_width, \
   $core_llx + $min_row + $halo + $ram_width + $channel / 2)}]
 set west_rank_x [expr {$channel_centre - $channel / 2 - $ram_width}]
 set east_rank_x [expr {$channel_centre + $channel / 2}]

@@ -20,4 +20,4 @@ report_stage repair
 # Congestion estimate only. The routes are not kept.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_report_file $report_dir/repair_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/repair_congestion.rpt

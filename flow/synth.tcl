@@ -24,6 +24,8 @@ setattr -set keep 1 w:*.adv_in w:*.adv_trn w:*.adv_ffe w:*.adv_det w:*.adv_ctl %
 setattr -set keep 1 t:ICG*
 
 # generic synthesis
+# No full-adder map and no ABC pass here: the platform's FAx1 and HAxp5 chains were slower at 1 GHz
+# than the adders that the final ABC mapping builds itself.
 synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 yosys rename -wire
 opt -purge
@@ -65,5 +67,5 @@ puts $report "macros [count t:fake*]"
 puts $report "lvt [count t:*_ASAP7_75t_L]"
 puts $report "slvt [count t:*_ASAP7_75t_SL]"
 puts $report "rvt [count t:*_ASAP7_75t_R]"
-puts $report "adv_flops [count a:keep t:DFF* %i]"
+puts $report "kept_flops [count a:keep t:DFF* %i]"
 close $report

@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+"""Hold a kainji_eq build to its floorplan, power and scan targets."""
+
+import os
+import sys
+
+try:
+    import odb
+except ImportError:
+    # plain python has no odb, so run again inside OpenROAD
+    os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.02
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.03
+HALO_UM = 2.0
+MIN_ROW_UM = 14.0
+CLOCK_OFFSET_UM = 1.0
+MAX_SLVT_SHARE = 0.32
+PIN_LAYERS = {"M4", "M5", "M6", "M7"}
+SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+SIDES = [
+    ("smp_", "west"),
+    ("dec_", "east"),
+    ("pkt_", "north"),
+    ("rsp_", "north"),
+    ("scan_", "south"),
+    ("rst_n", "south"),
+    ("clk", "south"),
+]
+SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
+
+failures = 0
+
+
+def report(name, ok, detail):
+    global failures
+    print(f"{'PASS' if ok else 'FAIL'}  {name:<18} {detail}")
+    if not ok:
+        failures += 1
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def bounds(obj):
+    box = obj.getBBox()
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def overlap(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def is_tap(master):
+    return master.getName().startswith("TAPCELL")
+
+
+def side_of(box, outline):
+    distances = {
+        "west": box.xMin() - outline.xMin(),
+        "east": outline.xMax() - box.xMax(),
+        "south": box.yMin() - outline.yMin(),
+        "north": outline.yMax() - box.yMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def check_floorplan(block):
+    core = block.getCoreArea()
+    area = 0
+    for inst in block.getInsts():
+        if not is_tap(inst.getMaster()):
+            area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    utilization = area / (core.dx() * core.dy())
+    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           f"{100 * utilization:.1f}% of the core at floorplan, target {100 * UTILIZATION:.0f}%")
+    aspect = core.dx() / core.dy()
+    report("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+           f"{um(block, core.dx()):.2f} x {um(block, core.dy()):.2f} um, {aspect:.3f}:1, target {ASPECT}:1")
+
+
+def check_rows(block):
+    lengths = [(row.getName(), um(block, bounds(row).dx())) for row in block.getRows()]
+    short = [(name, length) for name, length in lengths if length < MIN_ROW_UM]
+    detail = f"{len(lengths)} rows, shortest {min(length for _, length in lengths):.2f} um"
+    if short:
+        detail += f"; under {MIN_ROW_UM} um: " + ", ".join(f"{n} {l:.2f}" for n, l in short[:5])
+    report("rows", not short, detail)
+
+
+def check_macros(block):
+    core = block.getCoreArea()
+    halo = int(HALO_UM * block.getDbUnitsPerMicron())
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    for macro in macros:
+        name = macro.getName()
+        box = bounds(macro)
+        keepout = odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+        intruders = [c.getName() for c in cells if overlap(bounds(c), keepout)]
+        report("halo", not intruders,
+               f"{name}: {len(intruders)} cells within {HALO_UM} um" + (f" ({intruders[0]})" if intruders else ""))
+
+        flush = box.yMin() == core.yMin() or box.yMax() == core.yMax()
+        report("flush", flush, f"{name}: {um(block, box.yMin()):.3f} to {um(block, box.yMax()):.3f} um, "
+                               f"core {um(block, core.yMin()):.3f} to {um(block, core.yMax()):.3f} um")
+
+        # pin side against the cells that the macro's signal pins connect to
+        sides = {}
+        xs, ys, count = 0, 0, 0
+        for iterm in macro.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin_box = bounds(iterm)
+            side = side_of(pin_box, box)
+            sides[side] = sides.get(side, 0) + 1
+            for other in net.getITerms():
+                inst = other.getInst()
+                if inst.getMaster().isBlock():
+                    continue
+                x, y = inst.getLocation()
+                xs, ys, count = xs + x, ys + y, count + 1
+        pin_side = max(sides, key=sides.get)
+        centre_x, centre_y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        towards = {"west": centre_x - xs / count, "east": xs / count - centre_x,
+                   "south": centre_y - ys / count, "north": ys / count - centre_y}[pin_side]
+        on_edge = {"west": box.xMin() == core.xMin(), "east": box.xMax() == core.xMax(),
+                   "south": box.yMin() == core.yMin(), "north": box.yMax() == core.yMax()}[pin_side]
+        report("orientation", towards > 0 and not on_edge,
+               f"{name} {macro.getOrient()}: pins {pin_side}, logic centre "
+               f"{um(block, xs / count):.1f}, {um(block, ys / count):.1f} um")
+
+
+def check_pins(block):
+    die = block.getDieArea()
+    wrong = []
+    layers = set()
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        expected = next(side for prefix, side in SIDES if name.startswith(prefix))
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layers.add(box.getTechLayer().getName())
+                actual = side_of(box, die)
+                if actual != expected:
+                    wrong.append(f"{name} {actual}")
+                if box.getTechLayer().getName() not in PIN_LAYERS:
+                    wrong.append(f"{name} on {box.getTechLayer().getName()}")
+    report("pins", not wrong, f"layers {' '.join(sorted(layers))}" + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
+
+    clock_box = block.findBTerm("clk").getBPins()[0].getBoxes()[0]
+    offset = um(block, (clock_box.xMin() + clock_box.xMax()) / 2 - (die.xMin() + die.xMax()) / 2)
+    report("clock pin", abs(offset) <= CLOCK_OFFSET_UM, f"{offset:+.2f} um from the middle of the south edge")
+
+
+def check_supply(block):
+    wrong = set()
+    pins = set()
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                # DRCFILL patches are the landing pads of the via stacks
+                if box.isVia() or box.getWireShapeType() == "DRCFILL":
+                    continue
+                if box.getTechLayer().getName() not in SUPPLY_LAYERS:
+                    wrong.add(box.getTechLayer().getName())
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                pins.update(box.getTechLayer().getName() for box in bpin.getBoxes())
+    report("supply layers", not wrong,
+           f"wires on {' '.join(sorted(SUPPLY_LAYERS - wrong))} only" if not wrong else f"wires on {' '.join(sorted(wrong))}")
+    report("supply pins", pins == {"M9"}, f"block pins on {' '.join(sorted(pins)) or 'nothing'}")
+
+    high = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > 7:
+                high.add(layer.getName())
+    report("signal layers", not high, "no signal wire above M7" if not high else f"signal wires on {' '.join(sorted(high))}")
+
+
+def check_cells(db, block, label):
+    flops, missing = 0, set()
+    cells, slvt = 0, 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or is_tap(master):
+            continue
+        cells += 1
+        if name.endswith("_ASAP7_75t_SL"):
+            slvt += 1
+        if name.startswith("DFF"):
+            flops += 1
+            twin = None
+            for plain, scan in SCAN_TWINS.items():
+                if name.startswith(plain):
+                    twin = scan + name[len(plain):]
+            if twin is None or db.findMaster(twin) is None:
+                missing.add(name)
+    if label == "placed":
+        report("scan flops", not missing,
+               f"{flops} flops, all with a scan twin" if not missing else f"no scan twin for {', '.join(sorted(missing))}")
+    report("slvt", slvt <= MAX_SLVT_SHARE * cells,
+           f"{label}: {slvt} of {cells} cells SLVT ({100 * slvt / cells:.1f}%), at most {100 * MAX_SLVT_SHARE:.0f}%")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_floorplan.py BUILD_DIR")
+    build = sys.argv[1]
+
+    _, block = load(os.path.join(build, "floorplan.odb"))
+    check_floorplan(block)
+
+    db, block = load(os.path.join(build, "place.odb"))
+    check_rows(block)
+    check_macros(block)
+    check_pins(block)
+    check_supply(block)
+    check_cells(db, block, "placed")
+
+    repaired = os.path.join(build, "repair.odb")
+    if os.path.exists(repaired):
+        db, block = load(repaired)
+        check_cells(db, block, "repaired")
+
+    print(f"{failures} checks failed" if failures else "all checks passed")
+    sys.exit(1 if failures else 0)
+
+
+main()
