@@ -56,14 +56,14 @@ First review
      - Three ACS steps per stage need about 1,040 ps against about 800 ps.
      - serious
      - Two steps per stage, 16 ACS stages; latency 281.
-     - placed timing at SS (runs record of the trial netlist)
+     - placed timing at SS, runs r02 and r03 (ACS stages +6.5 ps)
    * - R6
      - Carrying precomputed branch metrics through the ACS pipeline costs
        about 12,000 flops.
      - serious
      - Each symbol's 8-bit FFE output travels down the pipeline and each
        stage computes its metrics in the stage before.
-     - flop and cell counts of the first synthesis
+     - flop and cell counts of the first synthesis, run r01
    * - R7
      - A writeback after the adaptation pipeline drains misses the 24-cycle
        guard.
@@ -77,14 +77,15 @@ First review
      - serious
      - No change: the limit is a ceiling; the size target is met by
        ``FFE_TAPS`` and reported from placement.
-     - placed-cell count in the README table
+     - placed-cell count in the README table (76,247, run r03)
    * - R9
      - With no supply points, IR drop is computed from every M9 strap and
        reads under 1%.
      - serious
      - The configuration gives power sources at the SoC's connection
        points, one per rail on a 40 um grid of the M9 straps.
-     - sign-off ``ir`` with those sources
+     - sign-off ``ir`` with those sources; not run yet, since the block is
+       not routed
    * - R10
      - Latency goals read only the workload run.
      - minor
