@@ -313,3 +313,53 @@ the second edge after it is sampled high. ``rst_n`` must be low for at least
 4 clock cycles. The first sample transfer can be taken at the third rising
 edge at which ``rst_n`` is high. Tap-store initialization then takes 256
 clocks, during which ``pkt_ready`` is low.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist after scan flop
+replacement: standard-cell and macro area over 52% utilization, at an
+aspect ratio of 1.5 to 1, with the height rounded up to eight rows
+(2.16 um) so that macros flush with the north edge keep their pins on M4
+tracks. Clock tree, hold buffers and repair add about ten points of
+utilization on top.
+
+The four delay-line macros stand in two ranks on either side of a 20 um
+channel whose centre lies at 45% of the core width. Each rank holds one
+half-word in a south and a north macro, and the west rank's pins face east
+and the east rank's face west, so that the write data from the input
+register and the read capture meet in the channel. The tap store sits on
+the north edge east of the delay line, next to the packet pins. Samples
+enter on the west edge, decisions leave on the east edge, packets and
+responses use the north edge between the delay line and the tap store, and
+clock, reset and scan use the south edge.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. The tree is built after
+placement from buffers on M5 to M7, with the macros' clock pins taken off
+the tree while it is built and hung on the nearest register-tree leaf
+afterwards. The limits below hold at SS, TT and FF.
+
+=============================================  =========
+Figure                                         Limit
+=============================================  =========
+skew over all register and macro clock pins    60 ps
+insertion delay, worst clock pin at SS         400 ps
+=============================================  =========
+
+A setup path between registers at the far ends of the tree loses the skew,
+and the unshared part of the tree carries 5% OCV on each side, about
+0.1 x (400 - 100) = 30 ps. With 30 ps of setup uncertainty that leaves
+880 ps for the logic of the longest stage.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 follow the rails. M8 straps run between the rails every two
+rows, and M9 carries the SoC connection: a dense mesh that the package
+bumps land on. The static drop budget is 3% of the supply on each rail,
+taken at the TT corner with the ``workload`` activity and the SoC
+connection points in the sign-off configuration (one point per M9 strap
+group on each side, twelve per rail).

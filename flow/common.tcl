@@ -62,6 +62,12 @@ proc read_libraries {} {
 proc read_constraints {} {
   global platform_dir dont_use_cells
   read_sdc $::env(FLOW_SDC)
+  # The flow leaves scan_en free, so that the shift paths get hold repair. The sign-off modes hold it.
+  unset_case_analysis [get_ports scan_en]
+  # scan_en changes only in shift, which sign-off times at 10 ns in its own mode. Ten cycles here
+  # keep its 11,000-pin tree buffered without sizing it for 1 GHz.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 }
@@ -75,12 +81,14 @@ set named_paths {
   acs_stages {-from {u_mlse.g_stage*} -to {u_mlse.g_stage*}}
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {parasitics placement}} {
   global report_dir named_paths
   file mkdir $report_dir
   set report $report_dir/${stage}_timing.rpt
 
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set summary [open $report_dir/${stage}_summary.txt w]
   foreach corner {SS FF} {
     puts $summary "wns_setup_$corner [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] max] 1]"
@@ -96,14 +104,14 @@ proc report_stage {stage} {
     set master [$inst getMaster]
     set name [$master getName]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match TAPCELL* $name] || [$master isBlock]} continue
+    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name] || [$master isBlock]} continue
     dict incr counts cells
     if {[string match *_ASAP7_75t_SL $name]} {
       dict incr counts slvt
     } elseif {[string match *_ASAP7_75t_L $name]} {
       dict incr counts lvt
     }
-    if {[string match DFF* $name]} { dict incr counts flops }
+    if {[string match DFF* $name] || [string match SDF* $name]} { dict incr counts flops }
     if {[string match BUF* $name]} { dict incr counts buffers }
   }
   dict for {key value} $counts {

@@ -1,17 +1,8 @@
 source flow/common.tcl
 set_thread_count $::env(THREADS)
 
-# views and netlist
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach name $macro_cells {
-  read_lef [macro_lef $name]
-}
 read_libraries
-read_verilog $build_dir/synth.v
-link_design $design
+read_db $build_dir/scan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -14,7 +14,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.19 -pitch 0.54 -offset 0.095
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.19 -pitch 0.54 -offset 0.135
 add_pdn_stripe -grid core -layer M9 -width 0.16 -spacing 2.54 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9}
@@ -31,6 +31,12 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # macros
 define_pdn_grid -name macros -macro -cells $macro_cells -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M9}
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).
+# These values from the extraction rules are kept in the database.
+set_cmd_units -time ps -capacitance fF -resistance kohm -distance um
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03
 
 pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
 check_power_grid -net VDD

@@ -18,13 +18,102 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.60
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+# scan chains by location
+# The flops are cut into 16 vertical stripes of equal count. Each chain climbs the west half of
+# its stripe and comes down the east half, so that both of its ends lie on the south edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set chain_count 16
+set flop_count [llength $flops]
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# chain position instance, position 0 next to scan_in, names as in the netlist without escapes"
+set bottom_pins {}
+foreach port {clk rst_n scan_en} {
+  lappend bottom_pins [[[lindex [[$block findBTerm $port] getBPins] 0] getBBox] xMin]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set stripe [lrange $flops $first $last]
+  set middle [expr {[llength $stripe] / 2}]
+  set order [concat \
+    [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$middle - 1}]]] \
+    [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]]
+
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$input getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $previous
+  }
+  set position 0
+  foreach entry $order {
+    set flop [lindex $entry 0]
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      $output connect $previous
+    }
+    puts $chain_file "$chain $position [string map {\\ {}} [$flop getName]]"
+    incr position
+  }
+
+  # The RTL drives scan_out low. Its tie and buffer go, and the port moves to the last flop.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  while {$tied ne "NULL" && [llength [$tied getITerms]] <= 1 && [llength [$tied getBTerms]] == 0} {
+    set driver [lindex [$tied getITerms] 0]
+    set next NULL
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $tied
+    set tied $next
+  }
+
+  # scan pins below the chain ends, on free M5 tracks
+  foreach {name entry} [list "scan_in\[$chain\]" [lindex $order 0] "scan_out\[$chain\]" [lindex $order end]] {
+    set x [expr {round(([lindex $entry 1] / double($dbu) - 0.012) / 0.048) * 0.048 + 0.012}]
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      foreach taken $bottom_pins {
+        if {abs($taken / double($dbu) - $x) < 0.2} {
+          set x [expr {$x + 0.048}]
+          set clear 0
+          break
+        }
+      }
+    }
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.240} -force_to_die_boundary
+    lappend bottom_pins [expr {round($x * $dbu)}]
+  }
+}
+close $chain_file
+puts "scan chains: $flop_count flops in $chain_count chains"
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-# buffer_ports skips scan_en, which case analysis holds constant.
-foreach port {scan_en} {
-  insert_buffer -net [get_nets $port] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_buffer
-}
 repair_design
 
 # legal placement
