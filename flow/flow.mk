@@ -1,4 +1,4 @@
-# Physical flow of kainji_eq, from RTL to placed and repaired database
+# Physical flow of kainji_eq, from RTL to the routed database
 
 BUILD ?= build
 BUILD_DIR ?= $(BUILD)/kainji_eq
@@ -13,13 +13,18 @@ export BUILD_DIR THREADS FLOW_SDC RTL_FILES
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 LOG = mkdir -p $(BUILD_DIR)/logs && /usr/bin/time -f '$@: %e s, %M kB' -a -o $(BUILD_DIR)/logs/runtime.txt
 
-.PHONY: synth floorplan pdn place repair
+.PHONY: synth scan floorplan pdn place repair cts grt route final
 
 synth: $(BUILD_DIR)/synth.v
+scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 repair: $(BUILD_DIR)/repair.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
 
 # Liberty, unpacked for the corners and flavours in use
 LIB_SOURCES := $(foreach corner,SS FF TT,$(foreach vt,LVT SLVT, \
@@ -32,21 +37,70 @@ $(BUILD_DIR)/lib/.unpacked: $(LIB_SOURCES)
 	touch $@
 
 # stages
-$(BUILD_DIR)/synth.v: flow/synth.tcl flow/common.tcl $(RTL_FILES) $(BUILD_DIR)/lib/.unpacked
+# A stage reruns when the content of its scripts and inputs changes, not their dates, because
+# every checkout is laid anew. Its stamp holds the checksums and is rewritten only when they differ.
+STAMPS = $(BUILD_DIR)/stamps
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define stage
+	$(LOG) $(OPENROAD) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sum: flow/synth.tcl flow/common.tcl $(RTL_FILES) FORCE
+	$(stamp)
+$(STAMPS)/scan.sum: flow/scan.tcl flow/common.tcl FORCE
+	$(stamp)
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/common.tcl FORCE
+	$(stamp)
+$(STAMPS)/pdn.sum: flow/pdn.tcl flow/common.tcl FORCE
+	$(stamp)
+$(STAMPS)/place.sum: flow/place.tcl flow/common.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+$(STAMPS)/repair.sum: flow/repair.tcl flow/common.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+$(STAMPS)/cts.sum: flow/cts.tcl flow/common.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+$(STAMPS)/grt.sum: flow/grt.tcl flow/common.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+$(STAMPS)/route.sum: flow/route.tcl flow/common.tcl FORCE
+	$(stamp)
+$(STAMPS)/eco.sum: flow/eco.tcl flow/common.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum $(BUILD_DIR)/lib/.unpacked
 	$(LOG) yosys -q -l $(BUILD_DIR)/logs/synth.log -c flow/synth.tcl > /dev/null
 
-$(BUILD_DIR)/floorplan.odb: flow/floorplan.tcl flow/common.tcl $(BUILD_DIR)/synth.v
-	$(LOG) $(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/logs/floorplan.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/floorplan.log; rm -f $@; exit 1; }
+$(BUILD_DIR)/scan.odb: $(STAMPS)/scan.sum $(BUILD_DIR)/synth.v
+	$(call stage,scan)
 
-$(BUILD_DIR)/pdn.odb: flow/pdn.tcl flow/common.tcl $(BUILD_DIR)/floorplan.odb
-	$(LOG) $(OPENROAD) flow/pdn.tcl > $(BUILD_DIR)/logs/pdn.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/pdn.log; rm -f $@; exit 1; }
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD_DIR)/scan.odb
+	$(call stage,floorplan)
 
-$(BUILD_DIR)/place.odb: flow/place.tcl flow/common.tcl $(FLOW_SDC) $(BUILD_DIR)/pdn.odb
-	$(LOG) $(OPENROAD) flow/place.tcl > $(BUILD_DIR)/logs/place.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/place.log; rm -f $@; exit 1; }
+$(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn.sum $(BUILD_DIR)/floorplan.odb
+	$(call stage,pdn)
 
-$(BUILD_DIR)/repair.odb: flow/repair.tcl flow/common.tcl $(FLOW_SDC) $(BUILD_DIR)/place.odb
-	$(LOG) $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/logs/repair.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/repair.log; rm -f $@; exit 1; }
+$(BUILD_DIR)/place.odb: $(STAMPS)/place.sum $(BUILD_DIR)/pdn.odb
+	$(call stage,place)
+
+$(BUILD_DIR)/repair.odb: $(STAMPS)/repair.sum $(BUILD_DIR)/place.odb
+	$(call stage,repair)
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sum $(BUILD_DIR)/repair.odb
+	$(call stage,cts)
+
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sum $(BUILD_DIR)/cts.odb
+	$(call stage,grt)
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.sum $(BUILD_DIR)/grt.odb
+	$(call stage,route)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/eco.sum $(BUILD_DIR)/route.odb
+	$(call stage,eco)
