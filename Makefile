@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/kainji_eq.toml
 all: repair
 
 include flow/flow.mk
+include tests/gate.mk
 
 # reference model
 model-check:
@@ -43,7 +44,7 @@ layout-check: repair
 test: model-check cases-check unit bench mutants early layout-check
 
 clean:
-	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit
+	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit $(BUILD)/scan-sim $(BUILD)/four-state
 
 # generated: SoC connection points for the IR analysis, from the power grid
 power-sources: pdn

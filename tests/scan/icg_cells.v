@@ -1,0 +1,31 @@
+// Clock gate models for the netlist simulation, every ICG of the ASAP7 SEQ library but ICGx2_ASAP7_75t_L
+`define ICG_MODEL(name) \
+module name (output GCLK, input ENA, input SE, input CLK); \
+  reg enable_latched; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) enable_latched <= ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
+`ICG_MODEL(ICGx1_ASAP7_75t_L)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx3_ASAP7_75t_L)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx4_ASAP7_75t_L)
+`ICG_MODEL(ICGx5_ASAP7_75t_L)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+
+`ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`ICG_MODEL(ICGx5_ASAP7_75t_SL)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_SL)
+
+`undef ICG_MODEL
