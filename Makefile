@@ -10,6 +10,7 @@ all: repair
 
 include flow/flow.mk
 include tests/gate.mk
+include flow/checks.mk
 
 # reference model
 model-check:

@@ -42,6 +42,8 @@ def report(name, ok, detail):
 
 
 def load(path):
+    if not os.path.isfile(path):
+        sys.exit(f"cannot read {path}")
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db, db.getChip().getBlock()
@@ -60,8 +62,8 @@ def overlap(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
-def is_tap(master):
-    return master.getName().startswith("TAPCELL")
+def is_physical(master):
+    return master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
 def side_of(box, outline):
@@ -78,7 +80,7 @@ def check_floorplan(block):
     core = block.getCoreArea()
     area = 0
     for inst in block.getInsts():
-        if not is_tap(inst.getMaster()):
+        if not is_physical(inst.getMaster()):
             area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
     utilization = area / (core.dx() * core.dy())
     report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -101,7 +103,9 @@ def check_macros(block):
     core = block.getCoreArea()
     halo = int(HALO_UM * block.getDbUnitsPerMicron())
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    # logic cells, not fill
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
     for macro in macros:
         name = macro.getName()
         box = bounds(macro)
@@ -207,7 +211,7 @@ def check_cells(db, block, label):
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
-        if master.isBlock() or is_tap(master):
+        if master.isBlock() or is_physical(master):
             continue
         cells += 1
         if name.endswith("_ASAP7_75t_SL"):
@@ -227,11 +231,16 @@ def check_cells(db, block, label):
            f"{label}: {slvt} of {cells} cells SLVT ({100 * slvt / cells:.1f}%), at most {100 * MAX_SLVT_SHARE:.0f}%")
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py BUILD_DIR")
-    build = sys.argv[1]
+def check_final(path):
+    db, block = load(path)
+    check_rows(block)
+    check_macros(block)
+    check_pins(block)
+    check_supply(block)
+    check_cells(db, block, "final")
 
+
+def check_build(build):
     _, block = load(os.path.join(build, "floorplan.odb"))
     check_floorplan(block)
 
@@ -246,6 +255,15 @@ def main():
     if os.path.exists(repaired):
         db, block = load(repaired)
         check_cells(db, block, "repaired")
+
+
+def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--final":
+        check_final(sys.argv[2])
+    elif len(sys.argv) == 2:
+        check_build(sys.argv[1])
+    else:
+        sys.exit("usage: check_floorplan.py BUILD_DIR | --final ODB")
 
     print(f"{failures} checks failed" if failures else "all checks passed")
     sys.exit(1 if failures else 0)
