@@ -29,7 +29,9 @@ SIDES = [
     ("rst_n", "south"),
     ("clk", "south"),
 ]
-SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
+CHAINS = 16
+MAX_CHAIN_NETS = 20000
+NON_SCAN_PREFIX = "u_reset_sync."
 
 failures = 0
 
@@ -205,30 +207,72 @@ def check_supply(block):
     report("signal layers", not high, "no signal wire above M7" if not high else f"signal wires on {' '.join(sorted(high))}")
 
 
-def check_cells(db, block, label):
-    flops, missing = 0, set()
+def check_cells(block, label):
     cells, slvt = 0, 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        name = master.getName()
         if master.isBlock() or is_physical(master):
             continue
         cells += 1
-        if name.endswith("_ASAP7_75t_SL"):
+        if master.getName().endswith("_ASAP7_75t_SL"):
             slvt += 1
-        if name.startswith("DFF"):
-            flops += 1
-            twin = None
-            for plain, scan in SCAN_TWINS.items():
-                if name.startswith(plain):
-                    twin = scan + name[len(plain):]
-            if twin is None or db.findMaster(twin) is None:
-                missing.add(name)
-    if label == "placed":
-        report("scan flops", not missing,
-               f"{flops} flops, all with a scan twin" if not missing else f"no scan twin for {', '.join(sorted(missing))}")
     report("slvt", slvt <= MAX_SLVT_SHARE * cells,
            f"{label}: {slvt} of {cells} cells SLVT ({100 * slvt / cells:.1f}%), at most {100 * MAX_SLVT_SHARE:.0f}%")
+
+
+def next_scan_input(net):
+    """The scan inputs and scan outputs that a net reaches through buffers and inverters alone.
+    Exactly one is the chain's next step."""
+    found, nets, visited = [], [net], 0
+    while nets and visited < MAX_CHAIN_NETS:
+        net = nets.pop()
+        visited += 1
+        found += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI":
+                found.append(iterm)
+            elif iterm.getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
+                nets += [output.getNet() for output in iterm.getInst().getITerms()
+                         if output.isOutputSignal() and output.getNet() is not None]
+    return found[0] if len(found) == 1 and not nets else None
+
+
+def check_scan(block):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDF"))]
+    scan = {inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")}
+    plain = sorted(inst.getName() for inst in flops if inst.getName() not in scan)
+    report("scan flops", all(name.startswith(NON_SCAN_PREFIX) for name in plain) and len(plain) <= 2,
+           f"{len(scan)} scan flops, outside scan: {', '.join(plain) if plain else 'none'}")
+
+    lengths, problems, seen = [], [], set()
+    for chain in range(CHAINS):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        target = f"scan_out[{chain}]"
+        if port is None or port.getNet() is None:
+            problems.append(f"scan_in[{chain}] missing or open")
+            continue
+        step = next_scan_input(port.getNet())
+        length = 0
+        while step is not None and not isinstance(step, str) and length <= len(scan):
+            flop = step.getInst()
+            if flop.getName() in seen:
+                problems.append(f"{flop.getName()} reached twice")
+                break
+            seen.add(flop.getName())
+            length += 1
+            step = next_scan_input(flop.findITerm("QN").getNet())
+        if step != target:
+            problems.append(f"chain {chain} ends at {step if isinstance(step, str) else 'an open or a branch'} after {length} flops")
+        lengths.append(length)
+    missing = len(scan - seen)
+    if missing:
+        problems.append(f"{missing} scan flops on no chain")
+    balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
+    report("scan chains", not problems and balanced,
+           f"{CHAINS} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+           + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
 def check_final(path):
@@ -237,7 +281,8 @@ def check_final(path):
     check_macros(block)
     check_pins(block)
     check_supply(block)
-    check_cells(db, block, "final")
+    check_scan(block)
+    check_cells(block, "final")
 
 
 def check_build(build):
@@ -249,12 +294,14 @@ def check_build(build):
     check_macros(block)
     check_pins(block)
     check_supply(block)
-    check_cells(db, block, "placed")
+    check_scan(block)
+    check_cells(block, "placed")
 
     repaired = os.path.join(build, "repair.odb")
     if os.path.exists(repaired):
-        db, block = load(repaired)
-        check_cells(db, block, "repaired")
+        _, block = load(repaired)
+        check_scan(block)
+        check_cells(block, "repaired")
 
 
 def main():
