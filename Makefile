@@ -4,7 +4,7 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/kainji_eq.toml
 
-.PHONY: all test model-check cases cases-check unit bench mutants early layout-check power-sources picture clean
+.PHONY: all test model-check cases cases-check unit bench mutants early layout-check power-sources picture clean signoff
 
 all: repair
 
@@ -40,6 +40,15 @@ early: repair
 
 layout-check: repair
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/kainji_eq
+
+# full sign-off of the routed and streamed block, then the project's own checks
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) || status=1; \
+	for check in scan-sim four-state check-shares check-clocks check-floorplan-final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  own check $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # the command that CI runs
 test: model-check cases-check unit bench mutants early layout-check
