@@ -354,6 +354,24 @@ and the unshared part of the tree carries 5% OCV on each side, about
 0.1 x (400 - 100) = 30 ps. With 30 ps of setup uncertainty that leaves
 880 ps for the logic of the longest stage.
 
+Scan
+----
+
+Every flop except the two of the reset synchronizer is a scan flop (SDFH),
+11,017 in all, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Keeping
+the synchronizer out of scan means that no chain passes through its first
+stage. The chains are stitched after global placement: the flops are cut
+into 16 stripes of equal count from west to east, and each chain climbs the
+west half of its stripe and comes back down the east half, so both of its
+ends lie on the south edge. Chain lengths differ by at most one flop (688 or
+689). The order is written to ``scan_chains.txt`` in the build folder.
+
+The SDFH has only an inverted output, so a bit shifted in at ``scan_in[i]``
+leaves ``scan_out[i]`` after L clocks, inverted when the chain length L is
+odd. With ``scan_en`` high every clock gate passes the clock through its
+test enable, and the macros see neither a read nor a write, so that shift
+cannot disturb the delay line or the tap store.
+
 Power grid and IR drop
 ----------------------
 

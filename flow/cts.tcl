@@ -39,12 +39,15 @@ set_wire_rc -clock -layer M5
 set start [clock seconds]
 # The builder treats the 208 clock gates as macro sinks. Its default clusters of up to 84 um
 # left 136 ps between the earliest and the latest gate, so their clusters are kept small.
+# The macros block only M1 to M4, so the tree may cross them. Steered round the tap store, it
+# clocked the gates north of it late and needed ten times the hold buffers.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -macro_clustering_size 4 \
-  -macro_clustering_max_diameter 20
+  -macro_clustering_max_diameter 20 \
+  -no_obstruction_aware
 puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 
 # macro clock pins on the leaves
