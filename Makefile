@@ -51,7 +51,7 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	exit $$status
 
 # the command that CI runs
-test: model-check cases-check unit bench mutants early layout-check
+test: model-check cases-check unit four-state bench mutants early layout-check
 
 clean:
 	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit $(BUILD)/scan-sim $(BUILD)/four-state
