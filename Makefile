@@ -11,6 +11,7 @@ all: repair
 include flow/flow.mk
 include tests/gate.mk
 include flow/checks.mk
+include flow/views.mk
 
 # reference model
 model-check:
