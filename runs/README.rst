@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Timing is from
-OpenSTA in the flow at SS (setup) and FF (hold) with ideal clocks, 30 ps setup
-and 8 ps hold uncertainty and 5% OCV; no run has reached routing, so overflow
-and DRC counts are not available yet.
+OpenSTA in the flow at SS (setup) and FF (hold), 30 ps setup and 8 ps hold
+uncertainty and 5% OCV, with ideal clocks before the tree and propagated
+clocks after it. Placement and tree rows use placement estimates, global
+route rows global-route parasitics.
 
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 Run    Commit   Stage reached   WNS (ps)  TNS (ps)  Hold FF   Overflow  DRC    Cells       Notes
@@ -14,6 +15,11 @@ r01    2c77b64  synthesis       n/a       n/a       n/a       n/a       n/a    7
 r02    355f1a6  placement       -23.5     -82.6     -10.4     n/a       n/a    76,236      before setup repair
 r02    355f1a6  setup repair    +1.5      0.0       -10.4     n/a       n/a    76,236      8 SLVT cells
 r03    926d197  setup repair    +4.0      0.0       -10.9     n/a       n/a    76,247      channel at 45%, 4 SLVT
+r04    66f12cb  setup repair    -37.9     -19,755   -6.7      n/a       n/a    77,255      scan_en timed at 1 GHz
+r04    66f12cb  setup repair    +2.2      0.0       -6.7      n/a       n/a    77,028      scan, 57 SLVT
+r04    c31d33f  clock tree      -13.7     -43.1     -22.3     n/a       n/a    83,395      tree b', 1,630 hold cells
+r04    5afb172  clock tree      -1.3      -3.1      -2.1      n/a       n/a    83,267      tree d, 162 hold cells
+r04    5afb172  global route    -2.4      -4.2      +5.0      0         n/a    83,386      tree d, 813 SLVT
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
-Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02).
+Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04).

@@ -21,17 +21,20 @@ Placed block, run r03: the five SRAM macros (dark), flops coloured by unit (dete
 | latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | bench, commit 1ace991 |
 | recall and writeback | within 24 advancing cycles of guard | worst 1 | bench, commit 1ace991 |
 | bench against the model | every output word | 11 of 11 runs match | bench, commit 1ace991 |
+| bench on netlists | every run on the synthesized and final netlist | 22 of 22 pass (global-route netlist) | signoff gatesim, run r04, commit 5afb172 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit 1ace991 |
 | coverage | 90% of lines and branches | 100% and 100% (one exclusion) | signoff coverage, commit 1ace991 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS 0 after sign-off | +4.0 ps after setup repair, TNS 0, placed, ideal clock | run r03, commit 926d197 |
-| hold at FF, 8 ps | met after sign-off | -10.9 ps placed, ideal clock, not yet repaired | run r03, commit 926d197 |
-| size | about 50,000 placed cells | 76,247 placed cells | run r03, commit 926d197 |
-| SLVT share | at most 32% of cells | 4 of 76,247 cells (0.01%) | run r03, commit 926d197 |
-| floorplan | 1.5:1, 52% at floorplan, pins by side | 1.499:1, 51.9%, every floorplan check passes | run r03, commit 926d197 |
-| constraints | both modes, every corner | `signoff --early` PARTIAL with lock, sdc, constrained, exceptions and taps passing (run r02) | run r03, commit 926d197 |
-| clock-gated flops | at least 85% on the routed netlist | not measured: no routed netlist yet | none |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS 0 after sign-off | -2.4 ps after global-route repair, TNS -4.2 ps | run r04, commit 5afb172 |
+| hold at FF, 8 ps | met after sign-off | +5.0 ps after global-route repair (SS +16.7 ps) | run r04, commit 5afb172 |
+| size | about 50,000 placed cells | 83,386 cells after global route | run r04, commit 5afb172 |
+| scan | 16 chains, every flop but the synchronizer | 11,017 flops, chains of 688 and 689, shift simulation passes | run r04, commit c31d33f |
+| clock-gated flops | at least 85% on the routed netlist | 98.97% on the clock-tree database | run r04, commit 3e4d2cc |
+| SLVT share | at most 32% of cells | 0.97% after global route | run r04, commit 5afb172 |
+| clock skew | at most 60 ps (own budget) | 115.4 ps at SS on tree b', 95 ps on the kept tree (placement estimate) | run r04 |
+| insertion delay | at most 400 ps at SS (own budget) | 417 ps on the kept tree (placement estimate) | run r04 |
+| floorplan | 1.5:1, 52% at floorplan, pins by side | 1.495:1, 51.8%, every floorplan and chain check passes | run r04, commit 66f12cb |
 | static IR drop | at most 3% per rail | not run | none |
-| sign-off | SIGNOFF PASS | not run: the block is not routed | none |
+| sign-off | SIGNOFF PASS | not run on a routed block | none |
 
 ## Status
 
@@ -40,17 +43,23 @@ block is **not signed off**. What is closed: the specification and
 interface, the bit-exact reference model, the RTL of every unit at full size
 (`FFE_TAPS = 3`), the self-checking bench (eleven runs, all matching the
 model), mutants and coverage, both SDC files, and the flow through synthesis,
-floorplan, power grid, placement and setup repair, which CI runs to the
-repaired database with `signoff run --early` and the floorplan check.
+scan flop replacement, floorplan, power grid, placement with scan stitching,
+setup repair, clock tree and global route. CI runs the flow to the repaired
+database with `signoff run --early`, the floorplan and chain check and the
+four-state reset run.
 
 What is open:
 
-* Size: the block places at about 76,000 cells against the target of about
-  50,000. The detector alone is about 42,600 cells (runs/r01-first-synthesis.rst).
-* Hold at FF is not repaired yet, and there is no clock tree, routing, scan
-  insertion, GDS, IR analysis or full sign-off run.
-* The clock-gated flop share, the SLVT share on the final netlist, skew and
-  insertion delay are not yet measured by the project's own scripts.
+* Size: the block places at about 77,000 cells before the tree and 83,400
+  after it, against the target of about 50,000. The detector alone is about
+  42,600 cells (runs/r01-first-synthesis.rst).
+* The register pairing of sign-off's `rtl` check fails on the global-route
+  netlist: 157 registers' next states differ and 162 RTL registers have no
+  partner, because synthesis merges equal register bits and re-encodes the
+  packet decoder's state. The bench passes on the same netlist (`gatesim`).
+* Clock skew and insertion miss the specification's own budgets (run r04).
+* Detailed routing, the ECO stage, GDS, IR and the full sign-off run are
+  recorded in `runs/` as far as they went.
 * The reset of FFE tag-pipe stages 6 to 24 is redundant (the tracking enable
   is held off for 23 cycles after reset), which leaves two mutants that no
   port can observe; two more survivors are equivalent by construction
@@ -65,8 +74,10 @@ What is open:
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `tests/unit/` | unit bench of the burst controller over a long idle time |
+| `tests/scan/` | scan shift simulation of a stitched netlist |
+| `tests/four_state/` | four-state reset run in Icarus |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the floorplan, share and clock checks, GDS and view scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | runs table and run records |
@@ -81,9 +92,12 @@ NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model self-checks, cases up to date, unit bench, `signoff run --only lock,design,bench`, mutants, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the CI test: model self-checks, cases up to date, unit bench, four-state reset run, `signoff run --only lock,design,bench,coverage`, mutants, the flow through setup repair, `signoff run --early` on the repaired database and the floorplan and chain check |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make bench` | `signoff run signoff/kainji_eq.toml --only lock,design,bench` |
-| `make place` | synthesis, floorplan, power grid and placement into `build/kainji_eq/` |
+| `make final` | the flow to the routed database `build/kainji_eq/final.odb` (synthesis, scan, floorplan, power grid, placement, repair, clock tree, global route, detailed route, ECO) |
+| `make gds` | streams `build/kainji_eq/final.gds` with KLayout |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC under `build/kainji_eq/views/` |
+| `make signoff` | builds GDS, runs the full `signoff run signoff/kainji_eq.toml` and the own checks: scan shift, four-state run, gated-flop and SLVT shares, skew and insertion at each corner, floorplan on the routed database |
 
-`.ci/run` calls `make test`.
+A stage reruns when the content of its scripts or inputs changes. `.ci/run`
+calls `make test`.
