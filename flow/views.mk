@@ -48,6 +48,7 @@ $(VIEWS_OUT)/final.gds: $(VIEWS_OUT)/final.def flow/gds.py
 	grep -E "^(PASS|FAIL)|vias$$|bytes" $(VIEWS_OUT)/logs/gds.log
 
 $(VIEWS_DIR)/layout.png: $(VIEWS_OUT)/final.gds flow/plot_layout.py
+	@mkdir -p $(dir $@)
 	$(PYTHON) flow/plot_layout.py $< $@
 
 # views
