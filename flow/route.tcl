@@ -5,8 +5,8 @@ read_db $build_dir/grt.odb
 
 # detailed route
 set start [clock seconds]
-# The router stops after its fourth pass. In the first full route the markers fell from 19,440
-# to 74 in four passes, then hung between 11 and 37 beside the north macros' power stacks on M5
+# The router stops after its fifth pass. In the first full route the markers fell from 19,440
+# to 37 in five passes, then hung between 10 and 37 beside the north macros' power stacks on M5
 # and M6 for forty more, at up to seven minutes a pass.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \

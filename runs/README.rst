@@ -20,6 +20,11 @@ r04    66f12cb  setup repair    +2.2      0.0       -6.7      n/a       n/a    7
 r04    c31d33f  clock tree      -13.7     -43.1     -22.3     n/a       n/a    83,395      tree b', 1,630 hold cells
 r04    5afb172  clock tree      -1.3      -3.1      -2.1      n/a       n/a    83,267      tree d, 162 hold cells
 r04    5afb172  global route    -2.4      -4.2      +5.0      0         n/a    83,386      tree d, 813 SLVT
+r05    5afb172  detailed route  n/a       n/a       n/a       0         10-37  83,386      stopped in pass 48
+r06    ce658cc  detailed route  +18.8     0         -2.4      0         37     83,386      sign-off, extracted
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04).
+
+From run r06 on, timing in this table is sign-off's, on extracted parasitics
+at every corner, and the DRC column is the router's marker count.

@@ -9,11 +9,15 @@ and 16 soft values per advancing cycle to the FEC. Per-ONU taps live in a
 256-entry tap store. The block is one flat ASAP7 hard macro, `kainji_eq`, with
 one clock at 1.0 GHz and five SRAM macros.
 
-![Placement of kainji_eq](doc/img/place.png)
+![Layout of kainji_eq](doc/img/layout.png)
 
-Placed block, run r03: the five SRAM macros (dark), flops coloured by unit (detector red, main FFE blue, trainer green, delay line amber, burst controller violet), other cells grey. Samples enter on the west edge and decisions leave on the east.
+Routed block streamed to GDS, run r06 (193.81 x 129.60 um core): the five SRAM macros (dark) with the delay line's two ranks facing across a channel and the tap store on the north edge, standard cells and the M8/M9 grid light. `doc/img/layout.png` is written by `flow/plot_layout.py` (`make layout-picture`); `doc/img/place.png` by `flow/plot_place.py` shows the placement of run r03 by unit.
 
 ## Targets and results
+
+Run r06 is the first full `signoff run` on a routed and streamed block
+(`route.odb`, detailed route stopped after five passes, before the ECO
+stage), commit after ce658cc.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,45 +25,54 @@ Placed block, run r03: the five SRAM macros (dark), flops coloured by unit (dete
 | latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | bench, commit 1ace991 |
 | recall and writeback | within 24 advancing cycles of guard | worst 1 | bench, commit 1ace991 |
 | bench against the model | every output word | 11 of 11 runs match | bench, commit 1ace991 |
-| bench on netlists | every run on the synthesized and final netlist | 22 of 22 pass (global-route netlist) | signoff gatesim, run r04, commit 5afb172 |
+| bench on netlists | every run on the synthesized and final netlist | 22 of 22 pass on the routed netlist | run r06 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit 1ace991 |
-| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | signoff coverage, commit 1ace991 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS 0 after sign-off | -2.4 ps after global-route repair, TNS -4.2 ps | run r04, commit 5afb172 |
-| hold at FF, 8 ps | met after sign-off | +5.0 ps after global-route repair (SS +16.7 ps) | run r04, commit 5afb172 |
-| size | about 50,000 placed cells | 83,386 cells after global route | run r04, commit 5afb172 |
-| scan | 16 chains, every flop but the synchronizer | 11,017 flops, chains of 688 and 689, shift simulation passes | run r04, commit c31d33f |
-| clock-gated flops | at least 85% on the routed netlist | 98.97% on the clock-tree database | run r04, commit 3e4d2cc |
-| SLVT share | at most 32% of cells | 0.97% after global route | run r04, commit 5afb172 |
-| clock skew | at most 60 ps (own budget) | 115.4 ps at SS on tree b', 95 ps on the kept tree (placement estimate) | run r04 |
-| insertion delay | at most 400 ps at SS (own budget) | 417 ps on the kept tree (placement estimate) | run r04 |
-| floorplan | 1.5:1, 52% at floorplan, pins by side | 1.495:1, 51.8%, every floorplan and chain check passes | run r04, commit 66f12cb |
-| static IR drop | at most 3% per rail | not run | none |
-| sign-off | SIGNOFF PASS | not run on a routed block | none |
+| coverage | 90% of lines and branches | passes (one exclusion) | run r06 |
+| setup at SS and FF, 1.0 GHz, 5% OCV, 30 ps | WNS 0 at sign-off | +18.8 ps, met in `func` and `shift` at every corner | run r06 |
+| hold, 8 ps | met at sign-off | -2.4 ps at FF on one scan input, 1 of 22,607 endpoints | run r06 |
+| clocks | built tree, clock slew at TT at most 60 ps, port registers near the mean | 1 of 11,019 pins at 76.1 ps (reset synchronizer), port registers pass | run r06 |
+| electrical, SDC, exceptions, constraints | clean | pass | run r06 |
+| routing | no marker | 37 markers left after five passes | run r06 |
+| DRC, LVS | no class of error beyond a stock block's | V6 spacing 3,489 and M8 spacing 2 in the grid; 4 shorts | run r06 |
+| static IR drop | at most 3% per rail | VDD 6.88%, VSS 6.83% at a delay-line macro | run r06 |
+| register pairing with the RTL | proved | 157 registers differ, 162 unpaired | run r04 and r06 |
+| size | about 50,000 placed cells | 83,386 cells | run r06 |
+| scan | 16 chains, every flop but the synchronizer | 11,017 flops, chains of 688 and 689, shift simulation passes on the routed netlist | run r06 |
+| clock-gated flops | at least 85% on the routed netlist | 98.97% | run r06 |
+| SLVT share | at most 32% of cells | 0.97% | run r06 |
+| clock skew | at most 60 ps | 121.6 ps at SS, 87.1 at TT, 66.8 at FF | run r06 |
+| insertion delay | at most 400 ps at SS | 367.0 ps | run r06 |
+| floorplan | 1.5:1, 52% at floorplan, pins by side | 1.495:1, 51.8%, every floorplan and chain check passes | run r04 and r06 |
+| power | reported | 82.0 mW on the `workload` run (estimate, typical-only macro views) | run r06 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; routing, ir, drc, lvs, slack and clocks failed; rtl open. `signoff/pending` now lists every miss | run r06 |
 
 ## Status
 
-Figures name their run in `runs/` and the commit it was made from. The
-block is **not signed off**. What is closed: the specification and
-interface, the bit-exact reference model, the RTL of every unit at full size
-(`FFE_TAPS = 3`), the self-checking bench (eleven runs, all matching the
-model), mutants and coverage, both SDC files, and the flow through synthesis,
-scan flop replacement, floorplan, power grid, placement with scan stitching,
-setup repair, clock tree and global route. CI runs the flow to the repaired
-database with `signoff run --early`, the floorplan and chain check and the
-four-state reset run.
+Figures name their run in `runs/`. The block is **not signed off**. What is
+closed: the specification and interface, the bit-exact reference model, the
+RTL of every unit at full size (`FFE_TAPS = 3`), the self-checking bench
+(eleven runs, all matching the model, and all passing on the synthesized
+and routed netlists), mutants and coverage, both SDC files, and the flow
+through synthesis, scan flop replacement, floorplan, power grid, placement
+with scan stitching, repair, clock tree, global and detailed route, GDS and
+the hand-off views. Setup is met at every corner in both modes. CI runs the
+flow to the repaired database with `signoff run --early`, the floorplan and
+chain check and the four-state reset run.
 
-What is open:
+What is open, each with its row in `signoff/pending`:
 
-* Size: the block places at about 77,000 cells before the tree and 83,400
-  after it, against the target of about 50,000. The detector alone is about
+* Routing and LVS: 37 router markers and 4 shorts over the north
+  delay-line macros, where signal wires cross the macro grid's via stacks.
+* DRC: V6 spacing in the grid's stacked vias and two M8 spacing markers.
+* IR drop: 6.9% on each rail at a delay-line macro, against 3%.
+* Hold: one scan-input path at FF, -2.4 ps. The ECO stage, which repairs
+  it, has not run on this database.
+* Clock slew at the reset synchronizer, and skew (121.6 ps at SS) against
+  the specification's 60 ps.
+* Sign-off's `rtl` check cannot pair 162 RTL registers that synthesis
+  merged or re-encoded; the bench passes on the netlist.
+* Size: 83,386 cells against about 50,000. The detector alone is about
   42,600 cells (runs/r01-first-synthesis.rst).
-* The register pairing of sign-off's `rtl` check fails on the global-route
-  netlist: 157 registers' next states differ and 162 RTL registers have no
-  partner, because synthesis merges equal register bits and re-encodes the
-  packet decoder's state. The bench passes on the same netlist (`gatesim`).
-* Clock skew and insertion miss the specification's own budgets (run r04).
-* Detailed routing, the ECO stage, GDS, IR and the full sign-off run are
-  recorded in `runs/` as far as they went.
 * The reset of FFE tag-pipe stages 6 to 24 is redundant (the tracking enable
   is held off for 23 cycles after reset), which leaves two mutants that no
   port can observe; two more survivors are equivalent by construction
