@@ -19,6 +19,11 @@ read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 setattr -unset init
 
+# The delay registers are unpacked arrays, so they arrive as memories. They are mapped to flops
+# here, before synth drops constant lanes and merges words: its own memory_map would then name the
+# flops after the reshaped word, and sign-off's rtl check would pair them with other RTL bits.
+memory_map
+
 # The five adv registers have the same input. Keep them, or opt_merge leaves one flop driving every unit.
 setattr -set keep 1 w:*.adv_in w:*.adv_trn w:*.adv_ffe w:*.adv_det w:*.adv_ctl %u %u %u %u %ci1 t:\$*dff* %i
 setattr -set keep 1 t:ICG*
@@ -26,7 +31,9 @@ setattr -set keep 1 t:ICG*
 # generic synthesis
 # No full-adder map and no ABC pass here: the platform's FAx1 and HAxp5 chains were slower at 1 GHz
 # than the adders that the final ABC mapping builds itself.
-synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+# No FSM pass either. Recoded to one-hot, the packet decoder state took the flop names state[0] to
+# state[6], and sign-off's rtl check took three of them for the binary RTL bits.
+synth -top $design -flatten -noabc -nofsm -booth -extra-map +/choices/kogge-stone.v
 yosys rename -wire
 opt -purge
 
