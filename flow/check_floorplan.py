@@ -19,7 +19,7 @@ MIN_ROW_UM = 14.0
 CLOCK_OFFSET_UM = 1.0
 MAX_SLVT_SHARE = 0.32
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
-SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+SUPPLY_LAYERS = {"M1", "M2", "M5", "M7", "M8", "M9"}
 SIDES = [
     ("smp_", "west"),
     ("dec_", "east"),

@@ -19,7 +19,9 @@ def strap_boxes(net):
         for box in swire.getWires():
             if box.getTechLayer() is not None and box.getTechLayer().getName() == LAYER and not box.isVia():
                 boxes.append(box)
-    return boxes
+    # Connection points land on the widest straps (the mesh), not on the thin tap straps.
+    width = max((min(box.getDX(), box.getDY()) for box in boxes), default=0)
+    return [box for box in boxes if min(box.getDX(), box.getDY()) == width]
 
 
 def snap(box, x, y):
@@ -41,7 +43,7 @@ def main():
     points = [(x0 + i * PITCH_UM * dbu, y0 + j * PITCH_UM * dbu) for i in range(columns) for j in range(rows)]
 
     lines = [f"# Written by flow/power_sources.py from the power grid: one SoC connection point per",
-             f"# rail on a {PITCH_UM:.0f} um grid, each on the nearest {LAYER} strap of its net.",
+             f"# rail on a {PITCH_UM:.0f} um grid, each on the nearest wide {LAYER} strap of its net.",
              "[power]"]
     for name in ("VDD", "VSS"):
         boxes = strap_boxes(block.findNet(name))
