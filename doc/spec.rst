@@ -340,7 +340,10 @@ Clock tree
 ``clk`` enters at the middle of the south edge. The tree is built after
 placement from buffers on M5 to M7, with the macros' clock pins taken off
 the tree while it is built and hung on the nearest register-tree leaf
-afterwards. The limits below hold at SS, TT and FF.
+afterwards. The two flops of the reset synchronizer are placed among the
+other registers that the clock port drives directly, rather than beside
+``rst_n``, so that they share a short branch with them. The limits below
+hold at SS, TT and FF.
 
 =============================================  =========
 Figure                                         Limit
@@ -375,9 +378,16 @@ cannot disturb the delay line or the tap store.
 Power grid and IR drop
 ----------------------
 
-M1 and M2 follow the rails. M8 straps run between the rails every two
-rows, and M9 carries the SoC connection: a dense mesh that the package
-bumps land on. The static drop budget is 3% of the supply on each rail,
-taken at the TT corner with the ``workload`` activity and the SoC
-connection points in the sign-off configuration (one point per M9 strap
-group on each side, twelve per rail).
+M1 and M2 follow the rails, which climb through via stacks to thin M7 taps
+(0.16 um every 5.4 um per net). Above them M8 and M9 are two dense meshes of
+0.48 um straps at a 1.16 um pitch per pair, just under the width at which
+the wide-metal spacing of 0.5 um applies. M9 carries the SoC connection.
+Over each macro, a few M5 straps (0.12 um, three per net) join the macro's
+M4 pins and climb to an M8 mesh of its own, so that signal wires can still
+cross the macro on M5 to M7. Every stacked via uses a cut pitch of at least
+0.1 um, since the default arrays put V6 cuts closer than the deck's 45 nm.
+
+The static drop budget is 3% of the supply on each rail, taken at the TT
+corner with the ``workload`` activity and the SoC connection points in the
+sign-off configuration (one point on the nearest wide M9 strap of each net
+on a 40 um grid, twelve per rail).
