@@ -18,6 +18,38 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.60
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+# reset synchronizer among the port-clocked registers
+# Left beside rst_n on the south edge, the two flops shared a clock branch with registers 100 um
+# to the north and saw 76 ps of clock slew. They go to the median place of the other registers
+# that the clock port drives directly, and the placer legalizes them below.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set xs {}
+set ys {}
+set synchronizer {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match u_reset_sync.* [$inst getName]]} {
+    lappend synchronizer $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+if {[llength $synchronizer] != 2 || [llength $xs] == 0} {
+  error "reset synchronizer: [llength $synchronizer] flops, [llength $xs] port-clocked registers"
+}
+set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+set row_height [expr {round(0.27 * $dbu)}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $synchronizer] {
+  $inst setLocation $x $y
+  puts [format "%s to (%.2f, %.2f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr y $row_height
+}
+
 # scan chains by location
 # The flops are cut into 16 vertical stripes of equal count. Each chain climbs the west half of
 # its stripe and comes down the east half, so that both of its ends lie on the south edge.
