@@ -20,7 +20,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+# A scan input at FF lost 7.4 ps of hold between this estimate and the extracted route, so the
+# margin covers that.
+repair_timing -hold -hold_margin 12
 detailed_placement
 optimize_mirroring
 global_route -end_incremental -congestion_report_file $report_dir/grt_incremental_congestion.rpt
