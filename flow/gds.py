@@ -55,8 +55,11 @@ def def_via_uses(text):
         found = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.M | re.S)
         if not found:
             sys.exit(f"FAIL  the DEF has no {section} section")
-        for word in re.findall(r"\)\s+([A-Za-z_][\w.]*)", found.group(1)):
-            if word in names:
+        # A point may carry a stack of vias, written one after another ("( x y ) VIA12 VIA23").
+        for stack in re.findall(r"\)((?:\s+[A-Za-z_][\w.]*)+)", found.group(1)):
+            for word in stack.split():
+                if word not in names:
+                    break
                 uses[word] += 1
     return uses
 
