@@ -20,6 +20,8 @@ define_process_corner -ext_model_index 0 X
 extract route
 report_stage eco_before extracted
 
+# On the routed database of run r06, this stage read the worst hold slack as -3.2 ps where
+# sign-off read -2.4, so a slack of zero is taken as met.
 proc violations {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -47,40 +49,70 @@ proc write_final {} {
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
 }
 
+# extract_parasitics drops the router's patches from the database in memory, so an unchanged
+# block is copied rather than written again.
 if {![violations]} {
   puts "eco: no setup or hold violation, database unchanged"
-  write_final
+  file copy -force $build_dir/route.odb $build_dir/final.odb
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
   exit
 }
 
 # repair round
-# Fillers come out so that new and resized cells can be legalized. Wires are destroyed only on
-# nets whose pins changed or moved, and the router then mends those.
+# Fillers come out so that new and resized cells can be legalized.
 set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 5
+
+# Cells that the repair left alone are locked while the new and resized ones are legalized.
+# Otherwise the placer also resets the orientation of every mirrored cell, and half the nets
+# would need new wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set after [net_signatures $block]
 set touched 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr touched
   }
 }
-puts "eco: $touched nets rerouted"
+puts "eco: $touched nets changed"
+
+# Routing only the changed nets left the old wires in the router's way (1.8 million markers at
+# 80% of its first pass on this block), so every signal wire is destroyed and the round routes
+# the whole block again from the new guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
 
+# bounded like the main route
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter 4 \
   -verbose 1
 # Only fillers go back after routing, since decaps carry M1 shapes that could crowd new wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
