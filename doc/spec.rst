@@ -361,7 +361,7 @@ Scan
 ----
 
 Every flop except the two of the reset synchronizer is a scan flop (SDFH),
-11,017 in all, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Keeping
+11,010 in all, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Keeping
 the synchronizer out of scan means that no chain passes through its first
 stage. The chains are stitched after global placement: the flops are cut
 into 16 stripes of equal count from west to east, and each chain climbs the

@@ -11,40 +11,41 @@ one clock at 1.0 GHz and five SRAM macros.
 
 ![Layout of kainji_eq](doc/img/layout.png)
 
-Routed block streamed to GDS, run r06 (193.81 x 129.60 um core): the five SRAM macros (dark) with the delay line's two ranks facing across a channel and the tap store on the north edge, standard cells and the M8/M9 grid light. `doc/img/layout.png` is written by `flow/plot_layout.py` (`make layout-picture`); `doc/img/place.png` by `flow/plot_place.py` shows the placement of run r03 by unit.
+Routed block streamed to GDS, run r08 (193.70 x 129.60 um core): the five SRAM macros (dark) with the delay line's two ranks facing across a channel and the tap store on the north edge, standard cells under the M8/M9 meshes (light). `doc/img/layout.png` is written by `flow/plot_layout.py` (`make layout-picture`); `doc/img/place.png` by `flow/plot_place.py` shows the placement of run r03 by unit.
 
 ## Targets and results
 
-Run r06 is the first full `signoff run` on a routed and streamed block
-(`route.odb`, detailed route stopped after five passes, before the ECO
-stage), commit after ce658cc.
+Run r08 is a full `make signoff` on the routed and streamed block
+(`final.odb`, flow at commit 389de35). Its verdict is SIGNOFF OPEN: 27
+checks pass, and `ir` and `clocks` fail only on rows of `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 16 symbols per advancing cycle | 16 in every bench run | bench, commit 1ace991 |
-| latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | bench, commit 1ace991 |
-| recall and writeback | within 24 advancing cycles of guard | worst 1 | bench, commit 1ace991 |
+| throughput | 16 symbols per advancing cycle | 16 in every bench run | bench, run r08 |
+| latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | bench, run r08 |
+| recall and writeback | within 24 advancing cycles of guard | worst 1 | bench, run r08 |
 | bench against the model | every output word | 11 of 11 runs match | bench, commit 1ace991 |
-| bench on netlists | every run on the synthesized and final netlist | 22 of 22 pass on the routed netlist | run r06 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants, commit 1ace991 |
-| coverage | 90% of lines and branches | passes (one exclusion) | run r06 |
-| setup at SS and FF, 1.0 GHz, 5% OCV, 30 ps | WNS 0 at sign-off | +18.8 ps, met in `func` and `shift` at every corner | run r06 |
-| hold, 8 ps | met at sign-off | -2.4 ps at FF on one scan input, 1 of 22,607 endpoints | run r06 |
-| clocks | built tree, clock slew at TT at most 60 ps, port registers near the mean | 1 of 11,019 pins at 76.1 ps (reset synchronizer), port registers pass | run r06 |
-| electrical, SDC, exceptions, constraints | clean | pass | run r06 |
-| routing | no marker | 37 markers left after five passes | run r06 |
-| DRC, LVS | no class of error beyond a stock block's | V6 spacing 3,489 and M8 spacing 2 in the grid; 4 shorts | run r06 |
-| static IR drop | at most 3% per rail | VDD 6.88%, VSS 6.83% at a delay-line macro | run r06 |
-| register pairing with the RTL | proved | 157 registers differ, 162 unpaired | run r04 and r06 |
-| size | about 50,000 placed cells | 83,386 cells | run r06 |
-| scan | 16 chains, every flop but the synchronizer | 11,017 flops, chains of 688 and 689, shift simulation passes on the routed netlist | run r06 |
-| clock-gated flops | at least 85% on the routed netlist | 98.97% | run r06 |
-| SLVT share | at most 32% of cells | 0.97% | run r06 |
-| clock skew | at most 60 ps | 121.6 ps at SS, 87.1 at TT, 66.8 at FF | run r06 |
-| insertion delay | at most 400 ps at SS | 367.0 ps | run r06 |
-| floorplan | 1.5:1, 52% at floorplan, pins by side | 1.495:1, 51.8%, every floorplan and chain check passes | run r04 and r06 |
-| power | reported | 82.0 mW on the `workload` run (estimate, typical-only macro views) | run r06 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; routing, ir, drc, lvs, slack and clocks failed; rtl open. `signoff/pending` now lists every miss | run r06 |
+| bench on netlists | every run on the synthesized and final netlist | 22 of 22 pass | run r08 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run r08 |
+| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | run r08 |
+| setup at SS and FF, 1.0 GHz, 5% OCV, 30 ps | WNS 0 at sign-off | +13.8 ps, met in `func` and `shift` at every corner | run r08 |
+| hold, 8 ps | met at sign-off | +3.3 ps at FF | run r08 |
+| clocks | built tree, clock slew at TT at most 60 ps, port registers within 50 ps of their mean | slew 45.7 ps; port skew 51.0 ps at SS on 1 of 371 port registers | run r08 |
+| electrical, SDC, exceptions, constraints | clean | pass | run r08 |
+| routing | no marker | 0 markers after seven passes, no open or short | run r08 |
+| DRC, LVS | no class of error beyond a stock block's | pass | run r08 |
+| static IR drop | at most 3% per rail | VDD 4.59%, VSS 4.67% at a delay-line macro | run r08 |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass; 3 of 34,076 points rest on random cycles | run r08 |
+| size | about 50,000 placed cells | 83,592 cells | run r08 |
+| scan | 16 chains, every flop but the synchronizer | 11,010 flops, chains of 688 and 689, shift simulation passes on the routed netlist | run r08 |
+| clock-gated flops | at least 85% on the routed netlist | 99.04% | run r08 |
+| SLVT share | at most 32% of cells | 0.92% | run r08 |
+| clock skew | at most 60 ps | 116.6 ps at SS, 80.5 at TT, 63.5 at FF | run r08 |
+| insertion delay | at most 400 ps at SS | 348.2 ps | run r08 |
+| floorplan | 1.5:1, 52% at floorplan, pins by side | 1.495:1, 51.8%, every floorplan and chain check passes | run r08 |
+| power | reported | 82.0 mW on the `workload` run (estimate, typical-only macro views) | run r08 |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | all build from `final.odb` and pass `flow/check_views.py` | run r08 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; `ir` and `clocks` open | run r08 |
 
 ## Status
 
@@ -55,23 +56,26 @@ RTL of every unit at full size (`FFE_TAPS = 3`), the self-checking bench
 and routed netlists), mutants and coverage, both SDC files, and the flow
 through synthesis, scan flop replacement, floorplan, power grid, placement
 with scan stitching, repair, clock tree, global and detailed route, GDS and
-the hand-off views. Setup is met at every corner in both modes. CI runs the
-flow to the repaired database with `signoff run --early`, the floorplan and
-chain check and the four-state reset run.
+the hand-off views. Setup and hold are met at every corner in both modes,
+and routing, DRC, LVS and register-level equivalence with the RTL pass. CI
+runs the flow to the repaired database with `signoff run --early`, the
+floorplan and chain check and the four-state reset run.
 
 What is open, each with its row in `signoff/pending`:
 
-* Routing and LVS: 37 router markers and 4 shorts over the north
-  delay-line macros, where signal wires cross the macro grid's via stacks.
-* DRC: V6 spacing in the grid's stacked vias and two M8 spacing markers.
-* IR drop: 6.9% on each rail at a delay-line macro, against 3%.
-* Hold: one scan-input path at FF, -2.4 ps. The ECO stage, which repairs
-  it, has not run on this database.
-* Clock slew at the reset synchronizer, and skew (121.6 ps at SS) against
-  the specification's 60 ps.
-* Sign-off's `rtl` check cannot pair 162 RTL registers that synthesis
-  merged or re-encoded; the bench passes on the netlist.
-* Size: 83,386 cells against about 50,000. The detector alone is about
+* IR drop: 4.6% on each rail against 3%. The worst node is a delay-line
+  macro; the worst standard cell drops 3.0% on VDD and 2.3% on VSS, the
+  average 1.2%. The sign-off configuration
+  feeds each rail at twelve single points, one per 40 um, and most of the
+  drop lies within a few microns of those points.
+* Port skew: 51.0 ps against 50 at SS, on the first flop of scan chain 5,
+  which counts as a port register through `scan_in[5]`.
+* Skew (own check): 116.6 ps at SS against the specification's 60 ps. The
+  macros' clock pins hang on early leaves on purpose, for their input hold,
+  and set the earliest arrivals.
+* The ECO stage's repair round (hold repair and a full reroute) has not run
+  to the end; r08 needed none.
+* Size: 83,592 cells against about 50,000. The detector alone is about
   42,600 cells (runs/r01-first-synthesis.rst).
 * The reset of FFE tag-pipe stages 6 to 24 is redundant (the tracking enable
   is held off for 23 cycles after reset), which leaves two mutants that no
