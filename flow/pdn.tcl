@@ -43,8 +43,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # along the M9 straps over the macro: 40 mV at the macro node on r08's routed block, 30 mV of it
 # in M8 and M9. Without a halo at the sides the core M8 runs to the macro edge and lands on the
 # straddling straps, which the macro straps reach too. No rows lie within 2 um of a macro, so no
-# rail loses a stack.
-define_pdn_grid -name macros -macro -cells $macro_cells -halo {0.0 2.0 0.0 2.0}
+# rail loses a stack. With no side halo at all the core M8 began 40 nm from the macro edge, and
+# on the straddling VSS strap its V8 array stood 57 nm from the macro's (run r11, 23 V8.S.1-2
+# errors at the east rank). A 0.2 um side halo holds the two arrays apart and still leaves the
+# core M8 over 1 um of that strap.
+define_pdn_grid -name macros -macro -cells $macro_cells -halo {0.2 2.0 0.2 2.0}
 add_pdn_stripe -grid macros -layer M8 -width 0.3 -spacing 0.084 -pitch 0.768 -offset 0.048
 # pdngen's own M5-M6 via has a 46 x 54 nm M6 landing, which breaks the M6 width table and the
 # spacing to the tracks beside it, and it placed that via only once a pin, at the macro's middle.
