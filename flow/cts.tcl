@@ -157,6 +157,89 @@ dict for {key pins} $macro_loads {
   puts "[$inst getName]: [llength $pins] clock pins behind [get_full_name $buffer] on [$upper_net getName]"
 }
 
+# leaf slew
+# The builder hangs some leaves over most of the die's width: the window registers of the
+# feed-forward equalizer, which every lane reads, share one gated clock. On run r11 the far flops
+# of two such leaves read 70 ps of clock slew at SS on this stage's estimate and 67.7 ps at TT
+# once routed, against the specification's 60 ps at TT; every other clock pin stayed under 47 ps
+# at SS. The loads of a leaf with a clock pin over the bound below are binned in squares of
+# 20 um, and each bin is driven by a BUFx4 at its own centre. The other leaves below the same
+# clock gate are binned too, so that every flop of the gate gains one buffer and the group stays
+# balanced in itself: binning the two slow leaves alone spread the group's flops over 51 ps at SS
+# (39 ps of flop skew before, 49.9 after, on run r11's repaired database). The gate balancing
+# below then moves the whole group. Clock wires are estimated on M5, as when the tree was built.
+set leaf_slew_limit 50.0
+set leaf_bin 20.0
+proc worst_clock_slews {limit} {
+  set slews [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DFF* || ref_name =~ SDF*" *] \
+      -filter "lib_pin_name == CLK"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $slews $net] || [dict get $slews $net] < $slew} {
+      dict set slews $net $slew
+    }
+  }
+  return $slews
+}
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_leaves [worst_clock_slews $leaf_slew_limit]
+puts "leaf slew: [dict size $slow_leaves] leaves with a clock pin over $leaf_slew_limit ps at SS"
+# Walks up from a leaf through the tree's buffers to the net of its clock gate or clock port.
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set binned [dict create]
+dict for {net slew} $slow_leaves {
+  set root [clock_root $net]
+  set leaves [expr {[llength [$root getBTerms]] ? [list $net] : [leaves_below $root]}]
+  puts [format "%s: %.1f ps; %d leaves below %s" [$net getName] $slew [llength $leaves] [$root getName]]
+  foreach leaf $leaves {
+    dict set binned $leaf $slew
+  }
+}
+dict for {net slew} $binned {
+  set bins [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set key [list [expr {int($x / ($leaf_bin * $dbu))}] [expr {int($y / ($leaf_bin * $dbu))}]]
+    dict lappend bins $key [list $iterm $x $y]
+  }
+  puts [format "  %s: loads in %d bins" [$net getName] [dict size $bins]]
+  dict for {key group} $bins {
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+    set pins [lmap load $group {
+      set iterm [lindex $load 0]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $cx $cy] \
+      -buffer_name clkbuf_leaf -net_name clknet_leaf
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set slow_leaves [worst_clock_slews $leaf_slew_limit]
+puts "leaf slew after binning: [dict size $slow_leaves] leaves with a clock pin over $leaf_slew_limit ps at SS"
+dict for {net slew} $slow_leaves {
+  puts [format "  %s: %.1f ps" [$net getName] $slew]
+}
+
 # clock gate balancing
 # The builder balances the clock gates only in steps of a whole delay buffer. It left the gates on
 # five leaves south of the middle 35 ps ahead of the rest and put up to three delay buffers ahead
