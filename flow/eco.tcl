@@ -97,21 +97,23 @@ foreach name $touched {
   }
 }
 global_route -end_incremental
+write_db $build_dir/eco_guided.odb
 
+# detailed route, in sessions of their own
+# On run r11 the router stopped with DRT-1231 on a scan-enable pin that the repair had not
+# touched: it found no access point beside the unchanged wire there. The nets named in such a
+# stop lose their wires too, and the router runs again from the same guides, at most four times.
 set start [clock seconds]
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter 10 \
-  -verbose 1
-puts "eco detailed_route: [expr {[clock seconds] - $start}] s"
-# Only fillers go back after routing, since decaps carry M1 shapes that could crowd new wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
-
-write_final
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-report_stage eco extracted
+for {set attempt 1} {1} {incr attempt} {
+  set status [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    flow/eco_route.tcl >@ stdout 2>@ stderr} message options]
+  if {!$status} break
+  set code [lindex [dict get $options -errorcode] 0]
+  if {$code ne "CHILDSTATUS" || [lindex [dict get $options -errorcode] 2] != 3 || $attempt == 4} {
+    puts "eco detailed_route stopped on attempt $attempt: $message"
+    exit 1
+  }
+  puts "eco detailed_route attempt $attempt stopped on pins without access: the named nets lose their wires"
+}
+puts "eco detailed_route: [expr {[clock seconds] - $start}] s in $attempt attempts"
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_finish.tcl >@ stdout 2>@ stderr

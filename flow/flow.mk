@@ -72,7 +72,7 @@ $(STAMPS)/grt.sum: flow/grt.tcl flow/common.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 $(STAMPS)/route.sum: flow/route.tcl flow/common.tcl FORCE
 	$(stamp)
-$(STAMPS)/eco.sum: flow/eco.tcl flow/extract.tcl flow/common.tcl $(FLOW_SDC) FORCE
+$(STAMPS)/eco.sum: flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/extract.tcl flow/common.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum $(BUILD_DIR)/lib/.unpacked

@@ -1,0 +1,20 @@
+# Last step of the ECO stage: fillers, supplies, final database, extraction and report
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+read_libraries
+read_db $build_dir/eco_routed.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Only fillers go back after routing, since decaps carry M1 shapes that could crowd new wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_db $build_dir/final.odb
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage eco extracted
