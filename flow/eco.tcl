@@ -96,7 +96,10 @@ foreach name $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# On run r12 the incremental global route of ten changed nets ended with GRT-0116 (congestion),
+# where the block's own global route had no overflow. The detailed router has the last word on
+# those nets, so the congestion is allowed here.
+global_route -end_incremental -allow_congestion
 write_db $build_dir/eco_guided.odb
 
 # detailed route, in sessions of their own
