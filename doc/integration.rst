@@ -60,9 +60,9 @@ The block's ``VDD`` and ``VSS`` pins are its vertical M9 straps.
 The flow now builds a different grid from the one of run r10. Its M9
 straps are 1.95 um wide at a pitch of 5.9 um per net, placed so that a
 ``VDD`` strap straddles the channel-side edge of each delay-line macro and
-a ``VSS`` strap its outer edge. The macros keep no halo at their sides, so
-the core M8 straps (0.14 um) run up to the macro edge and meet the macros'
-own M8 on those straddling straps. Each macro has an M8 strap of 0.30 um
+a ``VSS`` strap its outer edge. The macros keep a halo of only 0.2 um at
+their sides, so the core M8 straps (0.14 um) run to within 0.2 um of the
+macro edge and meet the macros' own M8 on those straddling straps. Each macro has an M8 strap of 0.30 um
 over every M4 supply pin, joined to the pin by stacks of single cuts every
 0.384 um, with the kit's ``VIA56`` between M5 and M6.
 
@@ -73,7 +73,7 @@ M9 straps, per net                    1.6 um every 5.4 um       1.95 um every 5.
 M9 straps in the LEF, per net         36                        from the next run
 core M8                               0.08 um                   0.14 um
 macro M8 over each M4 supply pin      0.24 um                   0.30 um
-macro halo                            2 um on every side        2 um above and below
+macro halo                            2 um on every side        2 um above and below, 0.2 um at the sides
 complete stacks per M4 supply pin     one, at the macro middle  one every 0.384 um
 ====================================  ========================  ========================
 

@@ -355,7 +355,14 @@ delay buffer. Once the tree is legalized, the flops below each gate are
 taken as a group, and a 38 ps window at SS is placed where the fewest
 groups need a change. A group that lands early gets a BUFx2 (about 25 ps)
 ahead of its gate, and a gate whose flops land late moves up past the
-buffer that drives it. The two flops of the reset
+buffer that drives it. Before that, a leaf with a flop clock pin over 50 ps
+of slew at SS on the placement estimate has its loads binned in 20 um
+squares, each bin behind a BUFx4 at its centre, and so do the other leaves
+below the same clock gate, so that the gate's flops stay balanced among
+themselves. This serves the window registers of the feed-forward
+equalizer, which every lane reads and which one clock gate drives across
+most of the die's width; the clock slew limit is 60 ps at TT. The two flops
+of the reset
 synchronizer are placed among the other registers that the clock port
 drives directly, rather than beside ``rst_n``, so that they share a short
 branch with them.
@@ -423,8 +430,10 @@ macros. Every stack uses a cut pitch of at least 0.1 um (0.114 um between
 M8 and M9), since the default arrays break the deck's cut spacing.
 
 A macro's M8 meets the core M8 only on an M9 strap that both reach. The
-macros therefore have no halo at their sides, so that the core M8 runs up
-to the macro edge, and the M9 straps are placed on the delay-line macros:
+macros therefore keep only a 0.2 um halo at their sides, so that the core
+M8 runs to within 0.2 um of the macro edge while its V8 arrays stand clear
+of the macro's own arrays on the shared strap, and the M9 straps are placed
+on the delay-line macros:
 a VDD strap straddles the channel-side edge of each macro and a VSS strap
 its outer edge, with at least 0.6 um on either side. Moving the macros
 calls for a new M9 pitch and offset.

@@ -31,6 +31,8 @@ r10    90997eb  global route    -0.4      -1.0      +10.8     0         n/a    8
 r10    90997eb  detailed route  +12.1     0         +0.4      0         20     83,628      sign-off, clean clone
 r11    86d22e1  global route    -3.7      -11.9     +11.2     0         n/a    n/a         kit vias, straddling M9
 r11    86d22e1  detailed route  +9.9      0         +1.4      0         0      83,965      sign-off without ECO
+r12    6eed162  global route    -3.7      -18.4     +11.2     0         n/a    83,999      leaf binning, side halo
+r12    6eed162  detailed route  +12.3     0         +1.0      0         0      83,999      sign-off without ECO
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).

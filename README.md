@@ -67,8 +67,9 @@ Release notes:
 * Timing met at every corner in both modes on sign-off's extraction.
 * Open in the release: 20 routing markers and 2 shorts at the macro
   middles, IR drop, clock slew at TT on 3 pins and flop skew (table above).
-  The flow after the release clears the markers, the IR drop and the flop
-  skew, and leaves the clock slew, a V8 spacing error and an ECO stop (run r11).
+  The flow after the release clears the markers, the IR drop, the flop
+  skew and the clock slew on its routed database (runs r11 and r12); its
+  ECO stage has not yet carried a repair to a signed-off database.
 
 ## Status
 
@@ -80,44 +81,55 @@ routed netlists), mutants and coverage, both SDC files, the fixed outline,
 and the flow from synthesis to GDS and the hand-off views, with timing met.
 
 The flow at the current commit differs from the release in its power grid
-and clock tree, and run r11 (commit 86d22e1, `runs/r11-grid-and-gate-balancing.rst`)
-built it from a clean clone. Its ECO stage stopped (below), so its routed
-database was signed off as routed, without the stage's hold buffer:
-SIGNOFF FAIL with 25 checks passing.
+and clock tree. Run r12 (commit 6eed162, `runs/r12-leaf-slew-and-halo.rst`)
+built it from a clean clone. Its ECO stage stopped once on a congested
+incremental global route, which commit 127a030 mends; the stage's reroute
+was still running when the figures below were taken, so they come from
+sign-off of r12's routed database as routed, without the stage's hold
+repair: SIGNOFF FAIL with 27 checks passing, where `drc` and `clocks`
+failed only on pending rows that nothing failed under any more (removed in
+commit f515a9b) and `rebuilt` stayed open.
 
-| Target | r10 (release) | r11, routed database |
-|---|---|---|
-| setup at SS / hold at FF | +12.1 / +0.4 ps | +9.9 / +1.4 ps |
-| routing and LVS | 20 markers, 2 shorts | 0 markers, LVS passes |
-| static IR drop, VDD / VSS | 5.79% / 8.50% | 1.37% / 1.44% |
-| flop skew at SS / TT / FF | 116.7 / 86.4 / 71.1 ps | 46.9 / 36.9 / 32.6 ps |
-| macro lead at SS | 9.7 to 60.3 ps | 18.3 to 65.3 ps |
-| DRC | passes | 23 V8 spacing errors at the east rank's outer edge |
-| clock slew at TT | 67.1 ps on 3 pins | 67.7 ps on the same 3 pins |
+| Target | r10 (release) | r11, routed database | r12, routed database |
+|---|---|---|---|
+| setup at SS / hold at FF | +12.1 / +0.4 ps | +9.9 / +1.4 ps | +12.3 / +1.0 ps |
+| routing and LVS | 20 markers, 2 shorts | 0 markers, LVS passes | 0 markers, LVS passes |
+| static IR drop, VDD / VSS | 5.79% / 8.50% | 1.37% / 1.44% | 1.36% / 1.47% |
+| flop skew at SS / TT / FF | 116.7 / 86.4 / 71.1 ps | 46.9 / 36.9 / 32.6 ps | 45.7 / 36.6 / 33.1 ps |
+| macro lead at SS | 9.7 to 60.3 ps | 18.3 to 65.3 ps | 18.3 to 64.7 ps |
+| DRC | passes | 23 V8 spacing errors | passes |
+| clock slew at TT | 67.1 ps on 3 pins | 67.7 ps on the same 3 pins | 39.6 ps |
+| port skew at SS | 37.6 ps | 29.4 ps | 29.8 ps |
 
 * Power grid. pdngen's own M5-M6 via, placed once per macro pin, caused
   r10's markers and shorts and carried each pin's whole current. The macro
   stacks now use the kit's vias at every cut, with their M6 fills redrawn
-  along M6, and the M9 straps straddle the delay-line macros' edges with no
-  side halo.
-* Clock tree. The clock gates are balanced after the tree, and each macro
-  hangs on its own buffer.
+  along M6, and the M9 straps straddle the delay-line macros' edges with a
+  side halo of 0.2 um, which keeps the core's V8 arrays clear of the
+  macros' (r11's V8 errors).
+* Clock tree. The clock gates are balanced after the tree, each macro
+  hangs on its own buffer, and leaves whose clock slew reads over 50 ps at
+  SS are binned behind buffers with every leaf of the same gate (r11's
+  clock slew).
+* ECO stage. A reroute that stops on a pin without access point
+  (DRT-1231) removes the named nets' wires and routes again.
 
 What is open, each with its row in `signoff/pending`:
 
-* DRC: 23 V8 cuts 57 nm apart where the macro grid's and the core grid's
-  M8-M9 arrays meet at the east rank's outer edge (r11).
-* Clock slew at TT: 67.7 ps on 3 clock pins under `u_ffe.u_window` (r11).
-* ECO stage: its incremental route stopped with DRT-1231 on a scan-enable
-  pin that its one-buffer hold repair had not touched (r11). Sign-off's own
-  hold slack on that database was +1.4 ps.
+* ECO stage: it passes the DRT-1231 stop now, but each reroute reruns the
+  router's passes over the whole die, and no run has yet carried a repair
+  through to a signed-off database (r12).
+* Rebuilt views: `views/` holds the release's views, and no views were
+  built from r12.
 * Two mutants sit in a reset that no port can observe and two are
   equivalent by construction (`tb/README.rst`).
 
-Views were not built from r11's database, so `views/` holds the release's.
-Sign-off's `rebuilt` check compares them with the views just built; against
-r10's build it passes, and with the current flow it will fail until the
-views are released again.
+Sign-off's `rebuilt` check compares `views/` with the views just built;
+against r10's build it passes, and with the current flow it will fail
+until the views are released again.
+
+CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,098 s on the commit
+before this status.
 
 ## Layout of the repository
 
