@@ -67,8 +67,16 @@ global route then stopped with GRT-0116 (congestion), although the block's
 own global route had no overflow. Commit 127a030 lets that step allow the
 congestion and leaves the decision to the detailed router. In the second
 try the first route attempt stopped with DRT-1231 on the same pin as in
-the r11 trial, ``net830`` lost its wire, and the second attempt passed the
-first pass with 1,257 markers.
+the r11 trial, and ``net830`` lost its wire. The second attempt read 1,257
+markers after its first pass and 1,224 after its second, and stopped in
+its third with DRT-1231 on another untouched pin (the SI pin of
+``u_mlse.g_stage[5]...g_slice[0].register[1][34]``, net ``_008647_``).
+The third attempt read 1,259 markers after its first pass. Each pass
+covers the whole die and takes 15 to 20 minutes at 12 threads, against
+a routed database whose routing check finds no marker, so the stage
+neither keeps the unchanged routing in practice nor converges the way the
+block's own route did (17,467, 1,723, 1,184, 30). The stage was still in
+its third attempt when this record was written.
 
 Sign-off of the routed database
 -------------------------------
@@ -125,9 +133,10 @@ hold FF     4.2 ps   u_burst_ctrl    u_burst_ctrl    ``u_burst_ctrl.head_near``
 Still open
 ----------
 
-* The ECO stage's reroute. It now passes the DRT-1231 stop, but on this
-  block each attempt reruns the router's passes over the whole die (its
-  first pass reads about 1,250 markers against the routed database, where
-  the routing check finds none), so one repair costs as long as a fresh
-  route.
+* The ECO stage's reroute. Removing the named nets' wires gets past one
+  DRT-1231 stop, but the router reads about 1,250 markers over the whole
+  die against a database that the routing check finds clean, does not
+  reduce them pass by pass, and stops on further pins. The next change is to
+  route only the changed nets, with the rest of the wiring held, or to
+  reroute the whole block from its guides (about 75 minutes here).
 * ``rebuilt``: the views under ``views/`` are still those of release 1.0.

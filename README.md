@@ -116,9 +116,14 @@ commit f515a9b) and `rebuilt` stayed open.
 
 What is open, each with its row in `signoff/pending`:
 
-* ECO stage: it passes the DRT-1231 stop now, but each reroute reruns the
-  router's passes over the whole die, and no run has yet carried a repair
-  through to a signed-off database (r12).
+* ECO stage: removing the wires of the nets that DRT-1231 names gets past
+  one stop, but each reroute reruns the router's passes over the whole die,
+  reads about 1,250 markers on a database that the routing check finds
+  clean, does not reduce them, and stopped on a second untouched pin in r12.
+  No run has yet carried a repair through to a signed-off database, so the
+  flow's `final.odb` is still missing whenever the stage has a violation to
+  repair (r12: -0.7 ps of hold at FF on the flow's extraction, +1.0 ps at
+  sign-off).
 * Rebuilt views: `views/` holds the release's views, and no views were
   built from r12.
 * Two mutants sit in a reset that no port can observe and two are
@@ -128,8 +133,9 @@ Sign-off's `rebuilt` check compares `views/` with the views just built;
 against r10's build it passes, and with the current flow it will fail
 until the views are released again.
 
-CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,098 s on the commit
-before this status.
+CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,098 s at commit
+da03d8f. `make -j2 test THREADS=4` from a clean clone of commit d95c1e0
+passed in 1,737 s while run r12 used the other cores.
 
 ## Layout of the repository
 
