@@ -89,9 +89,18 @@ dict for {name pins} $after {
 }
 puts "eco: [llength $touched] nets changed"
 
-# Only the changed nets lose their wires. The router keeps the rest and routes these from new guides.
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
+# Every signal net loses its wires and the router routes the block again from the guides: the
+# changed nets from new ones, the rest from those of the global route stage. Keeping the unchanged
+# wiring does not work on this block. Run r12's repair changed ten nets, but the router, reading
+# the routed database back, stopped with DRT-1231 on scan pins that no edit had touched and held
+# about 1,250 markers (M1 and M2 spacing) over two whole passes. The same router run on r12's
+# route.odb with nothing changed met about 800 markers at 60% of its first pass and stopped with
+# DRT-1231 on the same scan-enable pin as in r11 and r12: pin access on the reloaded database finds
+# no access point where the wiring around a pin is already in place. From the guides, with no
+# wiring, pin access is that of the route stage, which ended with no marker.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -102,21 +111,12 @@ foreach name $touched {
 global_route -end_incremental -allow_congestion
 write_db $build_dir/eco_guided.odb
 
-# detailed route, in sessions of their own
-# On run r11 the router stopped with DRT-1231 on a scan-enable pin that the repair had not
-# touched: it found no access point beside the unchanged wire there. The nets named in such a
-# stop lose their wires too, and the router runs again from the same guides, at most four times.
+# detailed route, in a session of its own
 set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  set status [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    flow/eco_route.tcl >@ stdout 2>@ stderr} message options]
-  if {!$status} break
-  set code [lindex [dict get $options -errorcode] 0]
-  if {$code ne "CHILDSTATUS" || [lindex [dict get $options -errorcode] 2] != 3 || $attempt == 4} {
-    puts "eco detailed_route stopped on attempt $attempt: $message"
-    exit 1
-  }
-  puts "eco detailed_route attempt $attempt stopped on pins without access: the named nets lose their wires"
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
+  puts "eco detailed_route stopped: $message"
+  exit 1
 }
-puts "eco detailed_route: [expr {[clock seconds] - $start}] s in $attempt attempts"
+puts "eco detailed_route: [expr {[clock seconds] - $start}] s"
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_finish.tcl >@ stdout 2>@ stderr
