@@ -1422,7 +1422,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.488 0 157.512 0.24 ;
+        RECT  161.664 0 161.688 0.24 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1430,7 +1430,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.552 0 177.576 0.24 ;
+        RECT  166.896 0 166.92 0.24 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1438,7 +1438,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  185.04 0 185.064 0.24 ;
+        RECT  181.44 0 181.464 0.24 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1446,7 +1446,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  20.928 0 20.952 0.24 ;
+        RECT  32.4 0 32.424 0.24 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1494,7 +1494,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  92.016 0 92.04 0.24 ;
+        RECT  91.824 0 91.848 0.24 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1550,7 +1550,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.304 0 158.328 0.24 ;
+        RECT  163.632 0 163.656 0.24 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1558,7 +1558,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.736 0 176.76 0.24 ;
+        RECT  177.312 0 177.336 0.24 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1566,7 +1566,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.44 0 181.464 0.24 ;
+        RECT  192.864 0 192.888 0.24 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1574,7 +1574,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.112 0 32.136 0.24 ;
+        RECT  32.64 0 32.664 0.24 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1622,7 +1622,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  92.256 0 92.28 0.24 ;
+        RECT  97.2 0 97.224 0.24 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -2422,42 +2422,39 @@ MACRO kainji_eq
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  191.36 2.12 192.96 129.64 ;
-        RECT  185.96 2.12 187.56 129.64 ;
-        RECT  180.56 2.12 182.16 129.64 ;
-        RECT  175.16 2.12 176.76 129.64 ;
-        RECT  169.76 2.12 171.36 129.64 ;
-        RECT  164.36 2.12 165.96 129.64 ;
-        RECT  158.96 2.12 160.56 129.64 ;
-        RECT  153.56 2.12 155.16 129.64 ;
-        RECT  148.16 2.12 149.76 129.609 ;
-        RECT  142.76 2.12 144.36 129.609 ;
-        RECT  137.36 2.12 138.96 129.609 ;
-        RECT  131.96 2.12 133.56 129.609 ;
-        RECT  126.56 2.12 128.16 129.64 ;
-        RECT  121.16 2.12 122.76 129.64 ;
-        RECT  115.76 2.12 117.36 129.64 ;
-        RECT  110.36 2.12 111.96 129.64 ;
-        RECT  104.96 2.151 106.56 129.609 ;
-        RECT  99.56 2.151 101.16 129.609 ;
-        RECT  94.16 2.12 95.76 129.64 ;
-        RECT  88.76 2.12 90.36 129.64 ;
-        RECT  83.36 2.12 84.96 129.64 ;
-        RECT  77.96 2.151 79.56 129.64 ;
-        RECT  72.56 2.151 74.16 129.609 ;
-        RECT  67.16 2.151 68.76 129.609 ;
-        RECT  61.76 2.12 63.36 129.64 ;
-        RECT  56.36 2.12 57.96 129.64 ;
-        RECT  50.96 2.12 52.56 129.64 ;
-        RECT  45.56 2.12 47.16 129.64 ;
-        RECT  40.16 2.12 41.76 129.64 ;
-        RECT  34.76 2.12 36.36 129.64 ;
-        RECT  29.36 2.12 30.96 129.64 ;
-        RECT  23.96 2.12 25.56 129.64 ;
-        RECT  18.56 2.12 20.16 129.64 ;
-        RECT  13.16 2.12 14.76 129.64 ;
-        RECT  7.76 2.12 9.36 129.64 ;
-        RECT  2.36 2.12 3.96 129.64 ;
+        RECT  191.51 2.12 193.46 129.64 ;
+        RECT  185.61 2.12 187.56 129.64 ;
+        RECT  179.71 2.12 181.66 129.64 ;
+        RECT  173.81 2.12 175.76 129.64 ;
+        RECT  167.91 2.12 169.86 129.64 ;
+        RECT  162.01 2.12 163.96 129.64 ;
+        RECT  156.11 2.12 158.06 129.64 ;
+        RECT  150.21 2.12 152.16 129.609 ;
+        RECT  144.31 2.12 146.26 129.609 ;
+        RECT  138.41 2.12 140.36 129.609 ;
+        RECT  132.51 2.12 134.46 129.609 ;
+        RECT  126.61 2.12 128.56 129.64 ;
+        RECT  120.71 2.12 122.66 129.64 ;
+        RECT  114.81 2.12 116.76 129.64 ;
+        RECT  108.91 2.151 110.86 129.609 ;
+        RECT  103.01 2.151 104.96 129.609 ;
+        RECT  97.11 2.12 99.06 129.64 ;
+        RECT  91.21 2.12 93.16 129.64 ;
+        RECT  85.31 2.12 87.26 129.64 ;
+        RECT  79.41 2.12 81.36 129.64 ;
+        RECT  73.51 2.151 75.46 129.609 ;
+        RECT  67.61 2.151 69.56 129.609 ;
+        RECT  61.71 2.12 63.66 129.64 ;
+        RECT  55.81 2.12 57.76 129.64 ;
+        RECT  49.91 2.12 51.86 129.64 ;
+        RECT  44.01 2.12 45.96 129.64 ;
+        RECT  38.11 2.12 40.06 129.64 ;
+        RECT  32.21 2.12 34.16 129.64 ;
+        RECT  26.31 2.12 28.26 129.64 ;
+        RECT  20.41 2.12 22.36 129.64 ;
+        RECT  14.51 2.12 16.46 129.64 ;
+        RECT  8.61 2.12 10.56 129.64 ;
+        RECT  2.71 2.12 4.66 129.64 ;
     END
   END VSS
   PIN VDD
@@ -2465,42 +2462,39 @@ MACRO kainji_eq
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  194.06 2.151 195.66 129.609 ;
-        RECT  188.66 2.151 190.26 129.609 ;
-        RECT  183.26 2.151 184.86 129.609 ;
-        RECT  177.86 2.151 179.46 129.609 ;
-        RECT  172.46 2.151 174.06 129.609 ;
-        RECT  167.06 2.151 168.66 129.609 ;
-        RECT  161.66 2.151 163.26 129.609 ;
-        RECT  156.26 2.151 157.86 129.609 ;
-        RECT  150.86 2.151 152.46 129.609 ;
-        RECT  145.46 2.151 147.06 129.609 ;
-        RECT  140.06 2.151 141.66 129.609 ;
-        RECT  134.66 2.151 136.26 129.609 ;
-        RECT  129.26 2.151 130.86 129.609 ;
-        RECT  123.86 2.151 125.46 129.609 ;
-        RECT  118.46 2.151 120.06 129.609 ;
-        RECT  113.06 2.151 114.66 129.609 ;
-        RECT  107.66 2.151 109.26 129.609 ;
-        RECT  102.26 2.151 103.86 129.609 ;
-        RECT  96.86 2.151 98.46 129.609 ;
-        RECT  91.46 2.151 93.06 129.609 ;
-        RECT  86.06 2.151 87.66 129.609 ;
-        RECT  80.66 2.151 82.26 129.609 ;
-        RECT  75.26 2.151 76.86 129.609 ;
-        RECT  69.86 2.151 71.46 129.609 ;
-        RECT  64.46 2.151 66.06 129.609 ;
-        RECT  59.06 2.151 60.66 129.609 ;
-        RECT  53.66 2.151 55.26 129.609 ;
-        RECT  48.26 2.151 49.86 129.609 ;
-        RECT  42.86 2.151 44.46 129.609 ;
-        RECT  37.46 2.151 39.06 129.609 ;
-        RECT  32.06 2.151 33.66 129.609 ;
-        RECT  26.66 2.151 28.26 129.609 ;
-        RECT  21.26 2.151 22.86 129.609 ;
-        RECT  15.86 2.151 17.46 129.609 ;
-        RECT  10.46 2.151 12.06 129.609 ;
-        RECT  5.06 2.151 6.66 129.609 ;
+        RECT  194.46 2.151 196.41 129.609 ;
+        RECT  188.56 2.151 190.51 129.609 ;
+        RECT  182.66 2.151 184.61 129.609 ;
+        RECT  176.76 2.151 178.71 129.609 ;
+        RECT  170.86 2.151 172.81 129.609 ;
+        RECT  164.96 2.151 166.91 129.609 ;
+        RECT  159.06 2.151 161.01 129.609 ;
+        RECT  153.16 2.151 155.11 129.609 ;
+        RECT  147.26 2.151 149.21 129.609 ;
+        RECT  141.36 2.151 143.31 129.609 ;
+        RECT  135.46 2.151 137.41 129.609 ;
+        RECT  129.56 2.151 131.51 129.609 ;
+        RECT  123.66 2.151 125.61 129.609 ;
+        RECT  117.76 2.151 119.71 129.609 ;
+        RECT  111.86 2.151 113.81 129.609 ;
+        RECT  105.96 2.151 107.91 129.609 ;
+        RECT  100.06 2.151 102.01 129.609 ;
+        RECT  94.16 2.151 96.11 129.609 ;
+        RECT  88.26 2.151 90.21 129.609 ;
+        RECT  82.36 2.151 84.31 129.609 ;
+        RECT  76.46 2.151 78.41 129.609 ;
+        RECT  70.56 2.151 72.51 129.609 ;
+        RECT  64.66 2.151 66.61 129.609 ;
+        RECT  58.76 2.151 60.71 129.609 ;
+        RECT  52.86 2.151 54.81 129.609 ;
+        RECT  46.96 2.151 48.91 129.609 ;
+        RECT  41.06 2.151 43.01 129.609 ;
+        RECT  35.16 2.151 37.11 129.609 ;
+        RECT  29.26 2.151 31.21 129.609 ;
+        RECT  23.36 2.151 25.31 129.609 ;
+        RECT  17.46 2.151 19.41 129.609 ;
+        RECT  11.56 2.151 13.51 129.609 ;
+        RECT  5.66 2.151 7.61 129.609 ;
     END
   END VDD
   OBS
