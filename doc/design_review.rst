@@ -240,3 +240,17 @@ fix are r08's sign-off and own-check readings.
        flop arrival by up to 70 ps and trail it by up to 30 ps, so that
        their 50 ps input hold stays within reach of the hold repair.
      - ``flow/check_clocks.tcl`` at every corner
+
+Readings after the fixes, from the sign-off and own checks of run r13
+(``runs/r13-eco-reroute.rst``):
+
+========  =====================================================  =====================================================
+Id        Before (run r08)                                       After (run r13)
+========  =====================================================  =====================================================
+R17       VDD 4.59%, VSS 4.67% at twelve points per rail         VDD 1.36%, VSS 1.46% from the pad array
+R18       port skew 51.0 ps at SS                                port skew 28.3 ps at SS
+R19       die 198.02 x 133.92 um, 1.479:1                        die 197.64 x 131.76 um, 1.5000:1, 26,041 um2
+R20       supply straps on M5 and M7                             supply wires on M1, M2, M8 and M9 only
+R21       116.6 ps at SS over flops and macros together          flop skew 45.5, 35.7 and 31.5 ps at SS, TT and FF;
+                                                                 macro lead 19.5 to 66.1 ps at SS
+========  =====================================================  =====================================================

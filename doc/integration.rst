@@ -7,9 +7,9 @@ one per port. Each instance has one clock, one reset, the sample, decision,
 packet and response channels of the interface document (Kainji-EQ
 interface), and 16 scan chains.
 
-Every figure names the run that produced it. Run r10 is the latest full run
-(routed block, flow at commit 90997eb, verdict SIGNOFF FAIL). The flow has
-changed its power grid since then, as described under Power.
+Every figure names the run that produced it. Run r13 is the latest full run
+(routed block, flow at commit 29659fe, views released in commit 7cca78b,
+verdict SIGNOFF PASS).
 
 Outline and pins
 ----------------
@@ -22,16 +22,16 @@ inset by 2.16 um on every side.
 Figure                         Value                           Source
 =============================  ==============================  =========
 die, as floorplanned           197.64 x 131.76 um              floorplan
-die, in the LEF                197.64 x 131.76 um              run r10
-signal pins                    301                             run r10
+die, in the LEF                197.64 x 131.76 um              run r13
+signal pins                    301                             run r13
 =============================  ==============================  =========
 
 Each channel has its own edge. The spans below run from the first to the
-last pin centre in the run r10 LEF, which gives the exact pin positions.
+last pin centre in the run r13 LEF, which gives the exact pin positions.
 Pins on the same layer are at least 0.24 um apart.
 
 ==========================  ======  =====  ==============================
-Pins                        Edge    Layer  Span along the edge (run r10)
+Pins                        Edge    Layer  Span along the edge (run r13)
 ==========================  ======  =====  ==============================
 ``smp_*``                   west    M4     y = 54.25 to 77.29 um
 ``dec_*``                   east    M4     y = 54.01 to 77.53 um
@@ -45,7 +45,7 @@ The packet and response pins lie east of the delay line and west of the tap
 store. ``clk`` sits on the M5 track nearest the middle of the south edge,
 0.02 um east of it.
 
-The LEF of run r10 obstructs M1 to M9 and the LVT and SLVT implant layers
+The LEF of run r13 obstructs M1 to M9 and the LVT and SLVT implant layers
 over the whole outline, so the SoC routes no signal across the block and
 reaches it only at its pins. The block routes its own signals on M7 and
 below and keeps M8 and M9 for the power grid.
@@ -57,20 +57,20 @@ The standard-cell rails on M1 and M2 climb through via stacks two cuts wide
 to a grid on M8 and M9, and the macros' M4 supply pins join the same grid.
 The block's ``VDD`` and ``VSS`` pins are its vertical M9 straps.
 
-The flow now builds a different grid from the one of run r10. Its M9
-straps are 1.95 um wide at a pitch of 5.9 um per net, placed so that a
-``VDD`` strap straddles the channel-side edge of each delay-line macro and
-a ``VSS`` strap its outer edge. The macros keep a halo of only 0.2 um at
-their sides, so the core M8 straps (0.14 um) run to within 0.2 um of the
-macro edge and meet the macros' own M8 on those straddling straps. Each macro has an M8 strap of 0.30 um
-over every M4 supply pin, joined to the pin by stacks of single cuts every
-0.384 um, with the kit's ``VIA56`` between M5 and M6.
+The M9 straps are 1.95 um wide at a pitch of 5.9 um per net, placed so
+that a ``VDD`` strap straddles the channel-side edge of each delay-line
+macro and a ``VSS`` strap its outer edge. The macros keep a halo of only
+0.2 um at their sides, so the core M8 straps (0.14 um) run to within 0.2 um
+of the macro edge and meet the macros' own M8 on those straddling straps.
+Each macro has an M8 strap of 0.30 um over every M4 supply pin, joined to
+the pin by stacks of single cuts every 0.384 um, with the kit's ``VIA56``
+between M5 and M6.
 
 ====================================  ========================  ========================
-Grid                                  Run r10                   Current flow
+Grid                                  Run r10 (release 1.0)     Run r13 (release 1.1)
 ====================================  ========================  ========================
 M9 straps, per net                    1.6 um every 5.4 um       1.95 um every 5.9 um
-M9 straps in the LEF, per net         36                        from the next run
+M9 straps in the LEF, per net         36                        34
 core M8                               0.08 um                   0.14 um
 macro M8 over each M4 supply pin      0.24 um                   0.30 um
 macro halo                            2 um on every side        2 um above and below, 0.2 um at the sides
@@ -114,16 +114,15 @@ whose array figures are those of ``flow/power_sources.py``.
      - VDD
      - ``flow/power_sources.py``
    * - M9 straps under each pad, per net
-     - 3 or 4 (28 VDD and 26 VSS sources, 30 and 28 in run r10)
+     - 3 or 4 (28 VDD and 26 VSS sources in run r13, 30 and 28 in run r10)
      - ``flow/power_sources.py``
 
 The static drop budget is 3% of the supply on each rail at TT with the
-``workload`` bench activity. Run r10 was built with the earlier grid and
-fed from the pad array above. It dropped 5.79% (40.6 mV) on ``VDD`` and
-8.50% (59.5 mV) on ``VSS``, both at macros of the east delay-line rank, so
-the block is not signed off for IR. The drop of the current grid comes
-from the next run. Run r10 estimates the power of one instance at 82.1 mW,
-so the eight instances draw about 657 mW (see the estimates below).
+``workload`` bench activity. Fed from the pad array above, run r13 dropped
+1.36% (9.5 mV) on ``VDD``, at the tap store, and 1.46% (10.2 mV) on
+``VSS``, beside a clock buffer at (88.9, 10.3) um. Run r13 estimates the
+power of one instance at 82.3 mW, so the eight instances draw about
+658 mW (see the estimates below).
 
 Clock
 -----
@@ -139,18 +138,18 @@ arrival at the registers, for which the check's mean stands in.
 Corner   Tree path,      Tree path,     Flop mean     Flop latest   ``clk`` pin
          shortest (ps)   longest (ps)   (ps)          (ps)          (fF)
 =======  ==============  =============  ============  ============  ================
-SS       193.9           332.7          292.0         364.1         13.58
-TT       150.7           249.4          215.8         269.3         13.76
-FF       126.3           203.1          171.9         216.5         14.04
+SS       197.0           295.0          298.4         327.0         13.29
+TT       149.6           223.5          220.4         243.8         13.47
+FF       123.2           183.4          175.5         197.2         13.75
 =======  ==============  =============  ============  ============  ================
 
-Tree paths (rising edge) and pin capacitance are those of the run r10
-Liberty views, and the flop arrivals are from the clock check of run r10.
+Tree paths (rising edge) and pin capacitance are those of the run r13
+Liberty views, and the flop arrivals are from the clock check of run r13.
 The clock check drives ``clk`` through the ``BUFx4_ASAP7_75t_L`` of the
 port budgets, which the Liberty views leave out. The specification limits
-the latest clock pin to 400 ps at SS, and the check measured 364.1 ps there
-(run r10). The 371 port registers lie within 37.6 ps of the mean at SS
-(limit 50 ps, run r10). The SoC should bring the clock of the flops that
+the latest clock pin to 400 ps at SS, and the check measured 327.0 ps there
+(run r13). The 371 port registers lie within 28.3 ps of the mean at SS
+(limit 50 ps, run r13). The SoC should bring the clock of the flops that
 talk to the block to about the ``clk`` pin arrival plus the mean, so that
 the budgets below hold as written.
 
@@ -196,7 +195,7 @@ name their start word on this time base.
 
 The decisions and soft values of word ``w`` leave with ``dec_valid`` pulse
 ``w + 280``, a latency of exactly 281 advancing cycles whatever the gaps in
-``smp_valid``. Every bench run measured 281 with a spread of 0 (run r10).
+``smp_valid``. Every bench run measured 281 with a spread of 0 (run r13).
 Ranging relies on this constant, so the SoC's own paths from the ADC
 gearbox to ``smp_data`` and from the decision ports to the FEC must keep a
 constant latency as well.
@@ -231,7 +230,7 @@ Scan
 ----
 
 Every flop except the two of the reset synchronizer is a scan flop, 11,010
-in run r10, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Both ends
+in run r13, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Both ends
 of every chain lie on the south edge. While ``scan_en`` is high every clock
 gate passes the clock, and the SRAM macros neither read nor write, so shift
 leaves the delay line and the tap store as they were.
@@ -243,9 +242,9 @@ Chains                 Length  ``scan_out`` polarity
 7 and 15               689     inverted
 =====================  ======  ========================
 
-The lengths are those of run r10. The scan flop has only an inverted
+The lengths are those of run r13. The scan flop has only an inverted
 output, so a bit leaves a chain of odd length inverted. The shift
-simulation passed all 16 chains on the routed netlist (run r10). Only the
+simulation passed all 16 chains on the routed netlist (run r13). Only the
 shift has been verified, and no capture patterns or fault coverage exist
 yet.
 
@@ -256,7 +255,8 @@ Hand-off views
 ``build/kainji_eq/final.odb``, one OpenROAD session a view, and
 ``flow/check_views.py`` holds the netlist and the Liberty pins to the LEF.
 ``make views-release`` copies the LEF and the three Liberty views into
-``views/``. The run r10 views passed that check.
+``views/``. The run r13 views passed that check, and sign-off found the
+released views equal to those built from its database.
 
 =============  ========================  ===================================================
 View           File                      Written from
@@ -294,45 +294,41 @@ stand-in of 2.5 mW per ``fakeregfile_128x64`` and 0.5 mW per
 * Every timing arc into or out of a macro at SS and FF. The block covers
   them with 10% variation instead of 5%, and the SS and FF Liberty views
   carry them wherever a path reaches the delay line or the tap store.
-* The power of 82.1 mW (run r10). It also leaves out glitch power, because
+* The power of 82.3 mW (run r13). It also leaves out glitch power, because
   the activity comes from a run without cell delays.
 * The IR drop, whose worst node lies at a delay-line macro.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. Run r10 ended SIGNOFF FAIL with 23 checks
-passing. The routing, LVS and clock checks failed and the IR check is
-open, on the items below.
+Run r13 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` did not apply. Its
+thinnest figures:
 
 =====================================  ==================================  ==================
-Item                                   Measured (run r10)                  Limit
+Item                                   Measured (run r13)                  Limit
 =====================================  ==================================  ==================
-routing markers on M6                  20, 2 of them shorts of ``VDD``     0
-                                       and ``VSS`` to signals (LVS finds
-                                       the same 2)
-static IR drop                         5.79% on ``VDD``, 8.50% on ``VSS``  3%
-clock slew at TT                       67.1 ps on 3 of 11,012 flop         60 ps
-                                       clock pins
-flop skew (own check)                  116.7 ps at SS, 86.4 at TT,         60 ps
-                                       71.1 at FF
+setup slack at SS                      +12.5 ps, both modes                0
+hold slack at FF                       +0.6 ps on ``u_ffe.h0[2]``, both    0
+                                       modes
+static IR drop                         1.36% on ``VDD``, 1.46% on ``VSS``  3%
+clock slew at TT                       37.8 ps                             60 ps
+flop skew (own check)                  45.5 ps at SS, 35.7 at TT,          60 ps
+                                       31.5 at FF
 =====================================  ==================================  ==================
 
-Every routing marker lies on the middle line of a macro (x = 72.98, 105.34
-and 142.24 um), where the grid of run r10 put pdngen's own M5-M6 via. The
-current grid uses the kit's ``VIA56`` there instead. The ECO stage's repair
-round (hold repair and a reroute of the nets it changes) has not yet run
-to the end on a clean routed database, because run r10 needed no repair.
+Hold inside the block has only 0.6 ps to spare at FF, after 8 ps of hold
+uncertainty. A flat timing of the SoC with this block's netlist and SPEF
+can read hold a few picoseconds worse than the block alone; such a miss
+would lie inside the block, between the tap hand-off registers and
+``u_ffe.h0``, and is mended by a hold buffer there.
 
 Some checks were limited by the kit or left parts out:
 
 * The kit has no antenna rules, so antenna was not checked.
 * The kit has no LVS deck. Metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
-* The DRC deck ran on 56 of the die's 280 windows, and 38,042 markers in 17
-  rules that stock blocks break as well were not judged (run r10).
+* The DRC deck ran on 56 of the die's 280 windows, and 36,274 markers in 17
+  rules that stock blocks break as well were not judged (run r13).
 * Equivalence with the RTL was checked with ``scan_en`` low only, and 3 of
-  34,076 compare points rest on random cycles.
-* The views of run r10 were built and checked but not released into
-  ``views/``, and sign-off does not yet compare released views with built
-  ones.
+  34,076 compare points rest on random cycles (run r13).

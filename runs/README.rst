@@ -33,9 +33,13 @@ r11    86d22e1  global route    -3.7      -11.9     +11.2     0         n/a    n
 r11    86d22e1  detailed route  +9.9      0         +1.4      0         0      83,965      sign-off without ECO
 r12    6eed162  global route    -3.7      -18.4     +11.2     0         n/a    83,999      leaf binning, side halo
 r12    6eed162  detailed route  +12.3     0         +1.0      0         0      83,999      sign-off without ECO
+r13    29659fe  detailed route  +12.3     0         -0.7      0         0      83,999      flow extraction
+r13    29659fe  ECO reroute     +12.5     0         +0.6      0         0      84,004      sign-off, SIGNOFF PASS
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
 
 From run r06 on, timing in this table is sign-off's, on extracted parasitics
-at every corner, and the DRC column is the router's marker count.
+at every corner, and the DRC column is the router's marker count, except
+where the notes name the flow's extraction. Run r13's ECO row was signed
+off with its views released in commit 7cca78b (``runs/r13-eco-reroute.rst``).
