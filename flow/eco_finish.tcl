@@ -17,4 +17,7 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+# OpenSTA does not see the extraction until its SPEF is read: run r13's report without this line
+# read setup +59.0 ps and hold -17.3 ps where the database with its SPEF read +12.0 and -1.2 ps.
+read_spef $build_dir/final.spef
 report_stage eco extracted

@@ -73,7 +73,7 @@ of the SDC). The stage's own report, ``eco_summary.txt``, reads setup
 +59.0 ps and hold -17.3 ps: ``flow/eco_finish.tcl`` extracts and reports in
 one session without reading the SPEF back, so OpenSTA timed the block
 without wire parasitics. The database and the SPEF are not affected; the
-report is wrong and stays so until the script reads its SPEF back.
+report was wrong (mended after this run, see the end of this record).
 
 After the repair every hold endpoint read at least +5.5 ps on the old
 wires, ``u_ffe.h0[2]`` included; after the reroute of the whole block
@@ -143,8 +143,12 @@ by unit, and ``doc/img/layout.png`` (``make layout-picture``) its GDS.
 Still open
 ----------
 
-* The ECO stage's own timing report is taken without wire parasitics
-  (above).
+* The ECO stage's own timing report was taken without wire parasitics
+  (above). ``flow/eco_finish.tcl`` now reads its SPEF back before the
+  report. Rerun on this run's ``eco_routed.odb`` (8 threads, outside the
+  flow's build folder), it wrote the same ``final.odb`` and ``final.v``
+  byte for byte and a SPEF that differs only in its date line, and its
+  report read setup +12.5 ps at SS and hold -1.2 ps at FF.
 * Hold at FF is +0.6 ps at sign-off, on ``u_ffe.h0[2]``, a direct path
   from the hand-off registers through one AOI21. A full reroute moves such
   a path by several picoseconds, so the ECO's margin of 5 ps did not

@@ -102,11 +102,13 @@ Weaknesses that stay open (none fails a check):
   with DRT-1231 on an untouched scan pin (`runs/r13-eco-reroute.rst`).
   The reroute moves hold paths by several picoseconds, so the repair's
   5 ps margin did not survive it on `u_ffe.h0[2]`.
-* The ECO stage's own timing report (`eco_summary.txt`) is taken without
-  wire parasitics, since `flow/eco_finish.tcl` extracts but does not read
-  the SPEF back: r13's reads setup +59.0 and hold -17.3 ps where the same
-  database with its SPEF reads +12.0 and -1.2 ps in the flow and +12.5 and
-  +0.6 ps at sign-off. The database and the SPEF are not affected.
+* The ECO stage's own timing report (`eco_summary.txt`) was taken without
+  wire parasitics in r13 (setup +59.0, hold -17.3 ps). The commit after
+  this run's records reads the SPEF back before the report. Only the report
+  changes: `flow/eco_finish.tcl` rerun on r13's `eco_routed.odb` wrote the
+  same `final.odb` and `final.v` byte for byte and a SPEF that differs only
+  in its date line, and reported setup +12.5 ps at SS and hold -1.2 ps at
+  FF on the flow's extraction.
 * The flow's extraction reads hold about 1.8 ps worse than sign-off's, so
   the ECO stage can repair paths that sign-off finds met.
 * Two mutants sit in a reset that no port can observe and two are
