@@ -103,8 +103,8 @@ Weaknesses that stay open (none fails a check):
   The reroute moves hold paths by several picoseconds, so the repair's
   5 ps margin did not survive it on `u_ffe.h0[2]`.
 * The ECO stage's own timing report (`eco_summary.txt`) was taken without
-  wire parasitics in r13 (setup +59.0, hold -17.3 ps). The commit after
-  this run's records reads the SPEF back before the report. Only the report
+  wire parasitics in r13 (setup +59.0, hold -17.3 ps). Commit 0314355
+  reads the SPEF back before the report. Only the report
   changes: `flow/eco_finish.tcl` rerun on r13's `eco_routed.odb` wrote the
   same `final.odb` and `final.v` byte for byte and a SPEF that differs only
   in its date line, and reported setup +12.5 ps at SS and hold -1.2 ps at
@@ -118,8 +118,8 @@ Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
 CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,493 s at commit
-5ee845d. `make -j2 test THREADS=4` from a clean clone of commit d95c1e0
-passed in 1,737 s while run r12 used the other cores.
+5ee845d. `.ci/run` with an empty HOME on a clean clone of commit 0314355
+passed in 1,196 s on an otherwise idle machine.
 
 ## Layout of the repository
 
