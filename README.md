@@ -102,7 +102,7 @@ Weaknesses that stay open (none fails a check):
   with DRT-1231 on an untouched scan pin (`runs/r13-eco-reroute.rst`).
   The reroute moves hold paths by several picoseconds, so the repair's
   5 ps margin did not survive it on `u_ffe.h0[2]`.
-* The ECO stage's own timing report (`eco_summary.txt`) was taken without
+* Mended after the run: the ECO stage's own timing report (`eco_summary.txt`) was taken without
   wire parasitics in r13 (setup +59.0, hold -17.3 ps). Commit 0314355
   reads the SPEF back before the report. Only the report
   changes: `flow/eco_finish.tcl` rerun on r13's `eco_routed.odb` wrote the
