@@ -153,7 +153,10 @@ Still open
   from the hand-off registers through one AOI21. A full reroute moves such
   a path by several picoseconds, so the ECO's margin of 5 ps did not
   survive it. The flow's extraction reads this path 1.8 ps worse than
-  sign-off's.
+  sign-off's. Extracting ``final.odb`` with the platform's layer and via
+  resistances (``setRC.tcl``) set first gave the same -1.2 ps, so the
+  via resistance of the flow's extraction is not the cause; the cause is
+  not known.
 * The stage reroutes the whole block for any repair (about 70 minutes at
   12 threads), because the router cannot keep the unchanged wiring of this
   block (diagnosis above).
