@@ -16,12 +16,78 @@ exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tc
 read_spef $build_dir/route.spef
 report_stage eco_before extracted
 
-# On the routed database of run r06, this stage read the worst hold slack as -3.2 ps where
-# sign-off read -2.4, so a slack of zero is taken as met.
+# Hold target on the flow's extraction, in ps. Flat timing of a block inside its top has read hold
+# 4 to 6 ps worse than the block alone, and rerouting the whole block moved single hold paths by
+# up to 6 ps in run r13 (1% of endpoints by more than 2.5 ps), so endpoints under 10 ps are mended.
+set hold_target 10
+
 proc violations {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  return [expr {$setup < 0 || $hold < 0}]
+  return [expr {$setup < 0 || $hold < $::hold_target}]
+}
+
+# Delay cells on extracted wires. repair_timing estimates the wires of every net that it touches:
+# in run r13 it left u_ffe.h0[2] at +6.6 ps on such estimates without changing a cell of its path,
+# and the path read -1.2 ps once routed again. Here each endpoint under the target gets a delay
+# cell at the input pin of its shortest path that has the most setup slack, so the added delay is
+# a cell's own and the rest of the path keeps its extracted wires. A pin needs 100 ps of setup
+# slack, three times the slowest delay cell's delay at SS, or the endpoint is left to repair_timing.
+proc hold_delay_cells {block rounds} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Path ends do not outlive an edit, so the pins are chosen before the first insertion. Pins are
+    # kept as objects, since a name with brackets is a pattern to get_pins.
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$::hold_target - 1e-3}]]
+    if {![llength $ends]} break
+    # A pin's setup slack is asked only once every path end is read: asking it first ended the
+    # session with a segmentation fault in the next path end's properties.
+    set paths {}
+    foreach path_end $ends {
+      set pins {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+          lappend pins $pin
+        }
+      }
+      lappend paths [list [get_full_name [get_property $path_end endpoint]] \
+        [format %.1f [get_property $path_end slack]] $pins]
+    }
+    set chosen [dict create]
+    foreach path $paths {
+      lassign $path endpoint hold pins
+      set best {}
+      set best_slack 100.0
+      foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best $pin
+          set best_slack $slack
+        }
+      }
+      if {$best eq {}} {
+        puts "eco hold: $endpoint at $hold ps has no pin with 100 ps of setup slack"
+      } elseif {![dict exists $chosen [get_full_name $best]]} {
+        dict set chosen [get_full_name $best] [list $best "$endpoint at $hold ps, setup [format %.1f $best_slack] ps at"]
+      }
+    }
+    set ends {}
+    dict for {pin_name entry} $chosen {
+      lassign $entry pin text
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      set name eco_hold_[incr count]
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [lmap c $location {expr {double($c) / $dbu}}] -buffer_name $name -net_name ${name}_net
+      puts "eco hold: $text $pin_name, $name"
+    }
+    puts "eco hold: round $round, [dict size $chosen] delay cells"
+    if {![dict size $chosen]} break
+  }
+  puts "eco hold: $count delay cells, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }
 
 # Each net's pins and their places, to find the nets that an edit touched
@@ -62,7 +128,8 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+hold_delay_cells $block 3
+repair_timing -hold -hold_margin $hold_target
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized.
 # Otherwise the placer also resets the orientation of every mirrored cell, and half the nets
@@ -80,6 +147,13 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# Decaps and fillers go back before the router runs, with the list of the global route stage,
+# so that the router sees the decaps as it did there. Run r13 filled with fillers alone after its
+# reroute, and its final database had none of the 53,000 decaps of its routed one.
+filler_placement [concat {*}[lmap flavour {L SL} {
+  lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $cell _ASAP7_75t_ $flavour}
+}]]
+check_placement
 set after [net_signatures $block]
 set touched {}
 dict for {name pins} $after {

@@ -1,4 +1,4 @@
-# Last step of the ECO stage: fillers, supplies, final database, extraction and report
+# Last step of the ECO stage: supplies, final database, extraction and report
 source flow/common.tcl
 set_thread_count $::env(THREADS)
 read_libraries
@@ -7,8 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Only fillers go back after routing, since decaps carry M1 shapes that could crowd new wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Decaps and fillers went in ahead of the reroute (flow/eco.tcl).
 global_connect
 check_placement
 
