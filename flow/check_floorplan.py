@@ -33,6 +33,9 @@ SIDES = [
 CHAINS = 16
 MAX_CHAIN_NETS = 20000
 NON_SCAN_PREFIX = "u_reset_sync."
+# The global route stage fills the rows with decaps ahead of fillers, and the routed block of
+# run r13 had 89% of its fill area in decaps; its ECO stage put back fillers alone (0%).
+MIN_DECAP_SHARE = 0.75
 
 failures = 0
 
@@ -283,6 +286,29 @@ def check_scan(block):
            + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
+def check_fill(block):
+    """Every row site holds a cell, and most of the fill is decap."""
+    dbu2 = block.getDbUnitsPerMicron() ** 2
+    rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows()) / dbu2
+    cells = decap = filler = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        area = master.getWidth() * master.getHeight() / dbu2
+        cells += area
+        if master.getName().startswith("DECAP"):
+            decap += area
+        elif master.getName().startswith("FILLER"):
+            filler += area
+    report("fill", abs(cells - rows) <= 1e-4 * rows,
+           f"{cells:.1f} um2 of cells in {rows:.1f} um2 of rows")
+    fill = decap + filler
+    share = decap / fill if fill else 0.0
+    report("decap", share >= MIN_DECAP_SHARE,
+           f"{decap:.1f} um2 of decap in {fill:.1f} um2 of fill ({100 * share:.1f}%), at least {100 * MIN_DECAP_SHARE:.0f}%")
+
+
 def check_final(path):
     db, block = load(path)
     check_outline(block)
@@ -292,6 +318,7 @@ def check_final(path):
     check_supply(block)
     check_scan(block)
     check_cells(block, "final")
+    check_fill(block)
 
 
 def check_build(build):
