@@ -3,9 +3,6 @@ set_thread_count $::env(THREADS)
 read_libraries
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
 
 # timing on extracted wires
@@ -13,10 +10,18 @@ set block [ord::get_db_block]
 # repair routed after it in the same session met 1.8 million markers at 80% of the router's
 # first pass. The extraction therefore runs in a session of its own, and this one reads its SPEF.
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-read_spef $build_dir/route.spef
+# The SPEF is read once for each corner: read once with three corners loaded, it left hold at FF
+# 1.8 ps worse than sign-off's on r13's final database (u_ffe.h0[2] at -1.2 ps against +0.6), and
+# read for each corner it gave sign-off's +0.6. It comes ahead of the SDC, since at_mean_arrival
+# measures the tree as it reads.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage eco_before extracted
 
-# Hold target on the flow's extraction, in ps. Flat timing of a block inside its top has read hold
+# Hold target on extracted wires, in ps. Flat timing of a block inside its top has read hold
 # 4 to 6 ps worse than the block alone, and rerouting the whole block moved single hold paths by
 # up to 6 ps in run r13 (1% of endpoints by more than 2.5 ps), so endpoints under 10 ps are mended.
 set hold_target 10

@@ -6,10 +6,15 @@ set view $::env(VIEW)
 set view_file $::env(VIEW_FILE)
 
 # Parasitics come ahead of the SDC, because at_mean_arrival measures the tree as it reads.
-proc read_timing {sdc} {
+# With several corners loaded, the SPEF is read once for each (flow/eco.tcl).
+proc read_timing {sdc {corners {}}} {
   global platform_dir
   if {$::env(VIEWS_ROUTED)} {
-    read_spef $::env(VIEWS_SPEF)
+    if {[llength $corners]} {
+      foreach corner $corners { read_spef -corner $corner $::env(VIEWS_SPEF) }
+    } else {
+      read_spef $::env(VIEWS_SPEF)
+    }
     set ::clock_tree_built 1
   } else {
     source $platform_dir/setRC.tcl
@@ -45,7 +50,7 @@ switch $view {
     # write_sdc fixes the reference pin that at_mean_arrival chose on this tree, so the copy
     # needs neither /opt/signoff nor a measurement at the reader's end.
     read_libraries
-    read_timing $::env(FLOW_SDC)
+    read_timing $::env(FLOW_SDC) $corners
     write_sdc -no_timestamp $view_file
   }
 
