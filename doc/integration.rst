@@ -7,9 +7,13 @@ one per port. Each instance has one clock, one reset, the sample, decision,
 packet and response channels of the interface document (Kainji-EQ
 interface), and 16 scan chains.
 
-Every figure names the run that produced it. Run r13 is the latest full run
-(routed block, flow at commit 29659fe, views released in commit 7cca78b,
-verdict SIGNOFF PASS).
+Every figure names the run that produced it. Run r14 is the latest run
+(flow at commit 7aef93a, views released in commit c1cec84, verdict SIGNOFF
+PASS). It took run r13's routed database (commit 29659fe: the same
+floorplan, grid, placement and tree) and ran the ECO stage, which added 27
+hold delay cells and routed the whole block again. Figures of the
+outline, pins and grid are r13's and hold for r14 unchanged: its LEF is
+word for word the same.
 
 Outline and pins
 ----------------
@@ -67,7 +71,7 @@ the pin by stacks of single cuts every 0.384 um, with the kit's ``VIA56``
 between M5 and M6.
 
 ====================================  ========================  ========================
-Grid                                  Run r10 (release 1.0)     Run r13 (release 1.1)
+Grid                                  Run r10 (release 1.0)     Runs r13 and r14 (1.1, 1.2)
 ====================================  ========================  ========================
 M9 straps, per net                    1.6 um every 5.4 um       1.95 um every 5.9 um
 M9 straps in the LEF, per net         36                        34
@@ -114,13 +118,13 @@ whose array figures are those of ``flow/power_sources.py``.
      - VDD
      - ``flow/power_sources.py``
    * - M9 straps under each pad, per net
-     - 3 or 4 (28 VDD and 26 VSS sources in run r13, 30 and 28 in run r10)
+     - 3 or 4 (28 VDD and 26 VSS sources in runs r13 and r14, 30 and 28 in run r10)
      - ``flow/power_sources.py``
 
 The static drop budget is 3% of the supply on each rail at TT with the
-``workload`` bench activity. Fed from the pad array above, run r13 dropped
-1.36% (9.5 mV) on ``VDD``, at the tap store, and 1.46% (10.2 mV) on
-``VSS``, beside a clock buffer at (88.9, 10.3) um. Run r13 estimates the
+``workload`` bench activity. Fed from the pad array above, run r14 dropped
+1.36% (9.5 mV) on ``VDD``, at the tap store, and 1.47% (10.3 mV) on
+``VSS``, beside a clock buffer at (88.9, 10.3) um. Run r14 estimates the
 power of one instance at 82.3 mW, so the eight instances draw about
 658 mW (see the estimates below).
 
@@ -138,18 +142,18 @@ arrival at the registers, for which the check's mean stands in.
 Corner   Tree path,      Tree path,     Flop mean     Flop latest   ``clk`` pin
          shortest (ps)   longest (ps)   (ps)          (ps)          (fF)
 =======  ==============  =============  ============  ============  ================
-SS       197.0           295.0          298.4         327.0         13.29
-TT       149.6           223.5          220.4         243.8         13.47
-FF       123.2           183.4          175.5         197.2         13.75
+SS       197.2           295.5          298.1         327.5         13.26
+TT       149.8           223.9          220.1         244.2         13.44
+FF       123.4           183.9          175.2         197.7         13.72
 =======  ==============  =============  ============  ============  ================
 
-Tree paths (rising edge) and pin capacitance are those of the run r13
-Liberty views, and the flop arrivals are from the clock check of run r13.
+Tree paths (rising edge) and pin capacitance are those of the run r14
+Liberty views, and the flop arrivals are from the clock check of run r14.
 The clock check drives ``clk`` through the ``BUFx4_ASAP7_75t_L`` of the
 port budgets, which the Liberty views leave out. The specification limits
-the latest clock pin to 400 ps at SS, and the check measured 327.0 ps there
-(run r13). The 371 port registers lie within 28.3 ps of the mean at SS
-(limit 50 ps, run r13). The SoC should bring the clock of the flops that
+the latest clock pin to 400 ps at SS, and the check measured 327.5 ps there
+(run r14). The 371 port registers lie within 29.0 ps of the mean at SS
+(limit 50 ps, run r14). The SoC should bring the clock of the flops that
 talk to the block to about the ``clk`` pin arrival plus the mean, so that
 the budgets below hold as written.
 
@@ -195,7 +199,7 @@ name their start word on this time base.
 
 The decisions and soft values of word ``w`` leave with ``dec_valid`` pulse
 ``w + 280``, a latency of exactly 281 advancing cycles whatever the gaps in
-``smp_valid``. Every bench run measured 281 with a spread of 0 (run r13).
+``smp_valid``. Every bench run measured 281 with a spread of 0 (run r14).
 Ranging relies on this constant, so the SoC's own paths from the ADC
 gearbox to ``smp_data`` and from the decision ports to the FEC must keep a
 constant latency as well.
@@ -230,7 +234,7 @@ Scan
 ----
 
 Every flop except the two of the reset synchronizer is a scan flop, 11,010
-in run r13, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Both ends
+in run r14, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Both ends
 of every chain lie on the south edge. While ``scan_en`` is high every clock
 gate passes the clock, and the SRAM macros neither read nor write, so shift
 leaves the delay line and the tap store as they were.
@@ -242,9 +246,9 @@ Chains                 Length  ``scan_out`` polarity
 7 and 15               689     inverted
 =====================  ======  ========================
 
-The lengths are those of run r13. The scan flop has only an inverted
+The lengths are those of run r14. The scan flop has only an inverted
 output, so a bit leaves a chain of odd length inverted. The shift
-simulation passed all 16 chains on the routed netlist (run r13). Only the
+simulation passed all 16 chains on the routed netlist (run r14). Only the
 shift has been verified, and no capture patterns or fault coverage exist
 yet.
 
@@ -255,7 +259,7 @@ Hand-off views
 ``build/kainji_eq/final.odb``, one OpenROAD session a view, and
 ``flow/check_views.py`` holds the netlist and the Liberty pins to the LEF.
 ``make views-release`` copies the LEF and the three Liberty views into
-``views/``. The run r13 views passed that check, and sign-off found the
+``views/``. The run r14 views passed that check, and sign-off found the
 released views equal to those built from its database.
 
 =============  ========================  ===================================================
@@ -267,7 +271,7 @@ LEF            ``kainji_eq.lef``         abstract of ``final.odb``, the same at 
 Liberty SS     ``kainji_eq_SS.lib``      ``final.odb`` and the SPEF, SS cells (0.63 V, 100 C)
 Liberty TT     ``kainji_eq_TT.lib``      ``final.odb`` and the SPEF, TT cells (0.70 V, 25 C)
 Liberty FF     ``kainji_eq_FF.lib``      ``final.odb`` and the SPEF, FF cells (0.77 V, 0 C)
-netlist        ``kainji_eq.v``           ``final.odb``, without taps, fill and decap
+netlist        ``kainji_eq.v``           ``final.odb``, without taps, fill and decaps
 SPEF           ``kainji_eq.spef``        ``final.odb``, one extraction with the kit's rules
 SDC            ``kainji_eq.sdc``         mission-mode constraints on ``final.odb`` and the
                                          SPEF, SS and FF cells
@@ -294,41 +298,42 @@ stand-in of 2.5 mW per ``fakeregfile_128x64`` and 0.5 mW per
 * Every timing arc into or out of a macro at SS and FF. The block covers
   them with 10% variation instead of 5%, and the SS and FF Liberty views
   carry them wherever a path reaches the delay line or the tap store.
-* The power of 82.3 mW (run r13). It also leaves out glitch power, because
+* The power of 82.3 mW (run r14). It also leaves out glitch power, because
   the activity comes from a run without cell delays.
 * The IR drop, whose worst node lies at a delay-line macro.
 
 Sign-off
 --------
 
-Run r13 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
+Run r14 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
 ``antenna``, ``levels``, ``faults`` and ``record`` did not apply. Its
 thinnest figures:
 
 =====================================  ==================================  ==================
-Item                                   Measured (run r13)                  Limit
+Item                                   Measured (run r14)                  Limit
 =====================================  ==================================  ==================
-setup slack at SS                      +12.5 ps, both modes                0
-hold slack at FF                       +0.6 ps on ``u_ffe.h0[2]``, both    0
-                                       modes
-static IR drop                         1.36% on ``VDD``, 1.46% on ``VSS``  3%
-clock slew at TT                       37.8 ps                             60 ps
-flop skew (own check)                  45.5 ps at SS, 35.7 at TT,          60 ps
-                                       31.5 at FF
+setup slack at SS                      +10.3 ps, both modes                0
+hold slack at FF                       +7.2 ps, both modes                 0
+static IR drop                         1.36% on ``VDD``, 1.47% on ``VSS``  3%
+clock slew at TT                       38.0 ps                             60 ps
+flop skew (own check)                  46.3 ps at SS, 36.4 at TT,          60 ps
+                                       32.2 at FF
 =====================================  ==================================  ==================
 
-Hold inside the block has only 0.6 ps to spare at FF, after 8 ps of hold
-uncertainty. A flat timing of the SoC with this block's netlist and SPEF
-can read hold a few picoseconds worse than the block alone; such a miss
-would lie inside the block, between the tap hand-off registers and
-``u_ffe.h0``, and is mended by a hold buffer there.
+Hold inside the block has 7.2 ps to spare at FF, after 8 ps of hold
+uncertainty, on ``u_mlse.g_stage[5]``; the five thinnest hold endpoints
+(7.2 to 9.6 ps) lie in ``u_mlse`` and ``u_ffe``. A flat timing of the SoC
+with this block's netlist and SPEF can read hold a few picoseconds worse
+than the block alone. The block's ECO stage mends every endpoint under
+10 ps on its own extracted wires before its last route, to leave room for
+that. The release before (1.1, run r13) had 0.6 ps.
 
 Some checks were limited by the kit or left parts out:
 
 * The kit has no antenna rules, so antenna was not checked.
 * The kit has no LVS deck. Metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
-* The DRC deck ran on 56 of the die's 280 windows, and 36,274 markers in 17
-  rules that stock blocks break as well were not judged (run r13).
+* The DRC deck ran on 56 of the die's 280 windows, and 36,403 markers in 17
+  rules that stock blocks break as well were not judged (run r14).
 * Equivalence with the RTL was checked with ``scan_en`` low only, and 3 of
-  34,076 compare points rest on random cycles (run r13).
+  34,076 compare points rest on random cycles (run r14).

@@ -35,6 +35,8 @@ r12    6eed162  global route    -3.7      -18.4     +11.2     0         n/a    8
 r12    6eed162  detailed route  +12.3     0         +1.0      0         0      83,999      sign-off without ECO
 r13    29659fe  detailed route  +12.3     0         -0.7      0         0      83,999      flow extraction
 r13    29659fe  ECO reroute     +12.5     0         +0.6      0         0      84,004      sign-off, SIGNOFF PASS
+r14    7aef93a  detailed route  +12.3     0         +1.0      0         0      83,999      r13's, SPEF per corner
+r14    7aef93a  ECO reroute     +10.3     0         +7.2      0         0      84,026      sign-off, SIGNOFF PASS
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -42,4 +44,8 @@ Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan f
 From run r06 on, timing in this table is sign-off's, on extracted parasitics
 at every corner, and the DRC column is the router's marker count, except
 where the notes name the flow's extraction. Run r13's ECO row was signed
-off with its views released in commit 7cca78b (``runs/r13-eco-reroute.rst``).
+off with its views released in commit 7cca78b (``runs/r13-eco-reroute.rst``). Run r14 ran the ECO stage on a copy of r13's build folder, and its ECO
+row was signed off before and after its views were released in commit
+c1cec84 (``runs/r14-eco-hold-decap.rst``). Before r14 the flow read the
+SPEF once with two corners loaded, which read hold at FF about 1.8 ps
+worse than sign-off.

@@ -160,3 +160,13 @@ Still open
 * The stage reroutes the whole block for any repair (about 70 minutes at
   12 threads), because the router cannot keep the unchanged wiring of this
   block (diagnosis above).
+
+Found after this run
+--------------------
+
+Run r14 (``runs/r14-eco-hold-decap.rst``) found that the repair's
+"+5.5 ps" for ``u_ffe.h0[2]`` rested on placement estimates of the nets
+that ``repair_timing`` had touched, not on a cell added to its path; that
+this run's ``final.odb`` holds no decap, since the stage put back fillers
+only; and that the flow's 1.8 ps of hold pessimism came from reading the
+SPEF once with two corners loaded.

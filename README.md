@@ -11,60 +11,74 @@ one clock at 1.0 GHz and five SRAM macros.
 
 ![Layout of kainji_eq](doc/img/layout.png)
 
-Routed block streamed to GDS, run r13: the five SRAM macros (dark) with the delay line's two ranks facing across a 24 um channel and the tap store on the north edge, standard cells under the M8/M9 meshes (light). `flow/plot_layout.py` draws it (`make layout-picture`), and `flow/plot_place.py` draws the placement of the same run by unit with a legend (`make picture`, `doc/img/place.svg`).
+Routed block streamed to GDS, run r14: the five SRAM macros (dark) with the delay line's two ranks facing across a 24 um channel and the tap store on the north edge, standard cells under the M8/M9 meshes (light). `flow/plot_layout.py` draws it (`make layout-picture`), and `flow/plot_place.py` draws the placement of the same run by unit with a legend (`make picture`, `doc/img/place.svg`).
 
 ## Targets and results
 
-The figures below come from run r13 (`runs/r13-eco-reroute.rst`): a full
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean clone of
-commit 29659fe with an empty build folder, which gave SIGNOFF OPEN with
-only `rebuilt` open, since `views/` still held release 1.0. Its views were
-released in commit 7cca78b, and `make signoff` in the same clone at that
-commit, with no stage to rerun, gave **SIGNOFF PASS**: 29 checks pass, and
-`frozen`, `antenna`, `levels`, `faults` and `record` do not apply.
-`runs/signoff.csv` was recorded by that run. Every own check passed.
+The figures below come from run r14 (`runs/r14-eco-hold-decap.rst`): at
+commit 7aef93a, `make signoff THREADS=12` in a clean clone whose build
+folder was a copy of run r13's, so the stages through the detailed route
+were r13's (built from an empty build folder at commit 29659fe, with the
+same inputs) and the ECO stage, GDS and sign-off ran anew. It gave
+**SIGNOFF PASS** with 30 checks passing. Its views were released in commit
+c1cec84, and `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in the same
+clone at that commit gave **SIGNOFF PASS** again (29 checks pass; `frozen`,
+`antenna`, `levels`, `faults` and `record` do not apply) and recorded
+`runs/signoff.csv`. Every own check passed in both.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 16 symbols per advancing cycle | 16 in every bench run | r13 |
-| latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | r13 |
-| recall and writeback | within 24 advancing cycles of guard | 1 in the workload run, at most 8 over all runs | r13 |
-| bench on RTL and netlists | every run matches the model | 15 of 15 bench runs, 24 of 24 gate-level runs | r13 |
-| mutants | 26 of 30, 14 of 20 in control | 90% and 95% | r13 |
-| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | r13 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met at sign-off | +12.5 ps, both modes | r13 |
-| hold, 8 ps | met at sign-off | +0.6 ps at FF (`u_ffe.h0[2]`), both modes | r13 |
-| port skew | within 50 ps of the mean flop arrival | 28.3 ps at SS | r13 |
-| clock slew at TT | at most 60 ps | 37.8 ps | r13 |
-| flop skew (own check) | at most 60 ps at SS, TT and FF | 45.5, 35.7 and 31.5 ps | r13 |
-| macro lead (own check) | -30 to 70 ps | 19.5 to 66.1 ps at SS | r13 |
-| insertion delay | at most 400 ps at SS | 327.0 ps | r13 |
-| routing | no marker, no short | 0 markers | r13 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | r13 |
-| static IR drop | at most 3% per rail | VDD 1.36%, VSS 1.46% | r13 |
-| equivalence with the RTL | proved | `rtl` and `equiv` pass | r13 |
-| size | about 50,000 placed cells | 84,004 cells, see below | r13 |
-| scan | 16 chains, every flop but the synchronizer | 11,010 flops, chains of 688 and 689, shift simulation passes | r13 |
-| clock-gated flops | at least 85% | 99.04% | r13 |
-| SLVT share | at most 32% of cells | 0.88% | r13 |
-| floorplan | 1.5:1 die within 0.5%, at most 26,600 um2, 52% at floorplan | 197.64 x 131.76 um, 1.5000:1, 26,041 um2 | r13 |
-| power | reported | 82.3 mW on the `workload` run (estimate, typical-only macro views) | r13 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | r13 |
+| throughput | 16 symbols per advancing cycle | 16 in every bench run | r14 |
+| latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | r14 |
+| recall and writeback | within 24 advancing cycles of guard | 1 in the workload run, at most 8 over all runs | r14 |
+| bench on RTL and netlists | every run matches the model | 15 of 15 bench runs, 24 of 24 gate-level runs | r14 |
+| mutants | 26 of 30, 14 of 20 in control | 90% and 95% | r14 |
+| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | r14 |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met at sign-off | +10.3 ps, both modes | r14 |
+| hold, 8 ps | met at sign-off | +7.2 ps at FF (`u_mlse.g_stage[5]`), both modes | r14 |
+| port skew | within 50 ps of the mean flop arrival | 29.0 ps at SS | r14 |
+| clock slew at TT | at most 60 ps | 38.0 ps | r14 |
+| flop skew (own check) | at most 60 ps at SS, TT and FF | 46.3, 36.4 and 32.2 ps | r14 |
+| macro lead (own check) | -30 to 70 ps | 18.8 to 65.6 ps at SS | r14 |
+| insertion delay | at most 400 ps at SS | 327.5 ps | r14 |
+| routing | no marker, no short | 0 markers | r14 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | r14 |
+| static IR drop | at most 3% per rail | VDD 1.36%, VSS 1.47% | r14 |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass | r14 |
+| size | about 50,000 placed cells | 84,026 cells, see below | r14 |
+| scan | 16 chains, every flop but the synchronizer | 11,010 flops, chains of 688 and 689, shift simulation passes | r14 |
+| clock-gated flops | at least 85% | 99.04% | r14 |
+| SLVT share | at most 32% of cells | 0.88% | r14 |
+| fill and decap (own check) | rows full, at least 75% of the fill in decaps | 88.7% (53,046 decaps) | r14 |
+| floorplan | 1.5:1 die within 0.5%, at most 26,600 um2, 52% at floorplan | 197.64 x 131.76 um, 1.5000:1, 26,041 um2 | r14 |
+| power | reported | 82.3 mW on the `workload` run (estimate, typical-only macro views) | r14 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | r14 |
 
 The plan estimated about 50,000 cells. With `FFE_TAPS = 3` the corrected
 plan is about 84,000, because the detector alone is about 42,600 cells
-(`runs/r01-first-synthesis.rst`); r13 places 84,004.
+(`runs/r01-first-synthesis.rst`); r14 places 84,026.
 
 ## Releases
 
-Release 1.1 is commit 7cca78b, built by run r13 from commit 29659fe, and
+Release 1.2 is commit c1cec84, built by run r14 from commit 7aef93a, and
 signed off (SIGNOFF PASS). The views under `views/` (LEF, Liberty at SS, TT
 and FF) come from that run's `final.odb`; GDS, netlist, SPEF and SDC are
 built by `make views` and `make gds` and not committed. The integration
 notes (Kainji-EQ integration notes) give the outline, pins, power
 connection, clock, reset, scan and what rests on estimates.
 
-Release notes for 1.1:
+Release notes for 1.2:
+
+* Hold at FF is +7.2 ps (release 1.1: +0.6 ps). The ECO stage puts a
+  delay cell before each endpoint under 10 ps, chosen on the extracted
+  wires, where release 1.1's repair had met its margin only on estimated
+  wires.
+* The final database keeps its decaps (53,046 cells, 88.7% of the fill);
+  release 1.1's had none.
+* Setup at SS is +10.3 ps (release 1.1: +12.5 ps). The LEF, outline, pins,
+  power grid and clock tree are those of release 1.1.
+
+Release notes for 1.1 (commit 7cca78b, run r13, signed off):
 
 * Power grid: the macro stacks use the kit's vias at every cut, and the M9
   straps straddle the delay-line macros' edges with a side halo of 0.2 um.
@@ -82,7 +96,7 @@ Release 1.0 was commit 90997eb (run r10), not signed off.
 
 ## Status
 
-The block is **signed off** (run r13). Closed: the specification and
+The block is **signed off** (run r14). Closed: the specification and
 interface, the bit-exact reference model, the RTL of every unit at full
 size, the self-checking bench (15 runs including minimum-length resets from
 random start states, all matching the model on RTL and on the synthesized
@@ -93,32 +107,34 @@ empty.
 
 Weaknesses that stay open (none fails a check):
 
-* Hold at FF is +0.6 ps at sign-off on `u_ffe.h0[2]`, a direct path from
-  the tap hand-off registers. A flat timing of the block inside the SoC may
-  read hold a few picoseconds worse than the block alone.
-* The ECO stage reroutes the whole block for any repair (about 70 minutes
-  at 12 threads). The router cannot keep the unchanged wiring: on r12's
-  routed database with nothing changed it met about 800 markers and stopped
-  with DRT-1231 on an untouched scan pin (`runs/r13-eco-reroute.rst`).
-  The reroute moves hold paths by several picoseconds, so the repair's
-  5 ps margin did not survive it on `u_ffe.h0[2]`.
-* Mended after the run: the ECO stage's own timing report (`eco_summary.txt`) was taken without
-  wire parasitics in r13 (setup +59.0, hold -17.3 ps). Commit 0314355
-  reads the SPEF back before the report. Only the report
-  changes: `flow/eco_finish.tcl` rerun on r13's `eco_routed.odb` wrote the
-  same `final.odb` and `final.v` byte for byte and a SPEF that differs only
-  in its date line, and reported setup +12.5 ps at SS and hold -1.2 ps at
-  FF on the flow's extraction.
-* The flow's extraction reads hold about 1.8 ps worse than sign-off's, so
-  the ECO stage can repair paths that sign-off finds met.
+* Hold at FF is +7.2 ps at sign-off. A flat timing of the block inside the
+  SoC may read hold a few picoseconds worse than the block alone.
+* The ECO stage reroutes the whole block for any repair (63 minutes of
+  router at 12 threads in r14). The router cannot keep the unchanged
+  wiring: on r12's routed database with nothing changed it met about 800
+  markers and stopped with DRT-1231 on an untouched scan pin
+  (`runs/r13-eco-reroute.rst`). The reroute moves hold paths by a few
+  picoseconds: the stage's target of 10 ps left +7.2 ps.
+* After a delay cell goes in, the two nets it touches are timed on
+  estimated wires until the reroute, so the stage's second round of delay
+  cells rests on estimates for those nets.
+* Run r14 reused r13's stages through the detailed route from a copied
+  build folder; the committed state has not yet been built from an empty
+  build folder in one run.
 * Two mutants sit in a reset that no port can observe and two are
   equivalent by construction (`tb/README.rst`).
+
+Mended in run r14 (`runs/r14-eco-hold-decap.rst`): release 1.1's hold
+repair had met its margin only on estimated wires, its final database had
+lost every decap, and the flow read hold at FF 1.8 ps worse than sign-off
+because it read the SPEF once with two corners loaded. The ECO stage's own
+report now reads sign-off's slack to 0.1 ps.
 
 Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
-CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,493 s at commit
-5ee845d. `.ci/run` with an empty HOME on a clean clone of commit 0314355
+CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,193 s at commit
+e23d86c. `.ci/run` with an empty HOME on a clean clone of commit 0314355
 passed in 1,196 s on an otherwise idle machine.
 
 ## Layout of the repository
