@@ -17,15 +17,17 @@ Three faults of the ECO stage were found on r13's databases, outside the
 flow's build folder.
 
 * **The repair's hold fix did not exist.** r13's repair reported
-  ``u_ffe.h0[2]`` mended from -0.7 to at least +5.5 ps with one hold
-  buffer, but its path in ``final.odb`` has the same cells as in
+  ``u_ffe.h0[2]`` mended from -0.7 to at least +5.5 ps and one hold
+  buffer inserted (its ``final.odb`` has five new HB4 cells, none on that
+  path), but the path in ``final.odb`` has the same cells as in
   ``route.odb``. The repair, run again on a copy of r13's ``route.odb``
   with the path reported after it, read the register's output net at
   10.2 fF and 51.6 ps where the SPEF gave 7.3 fF and 45.2 ps, and the
-  path at +6.6 ps: ``repair_timing`` had replaced the extracted wires of
-  the nets it touched by placement estimates, and the estimates, not a
-  cell, met the margin. After the reroute the path read -1.2 ps on the
-  flow's extraction and +0.6 ps at sign-off.
+  path at +6.6 ps: during ``repair_timing`` the extracted wires of the
+  path's nets had given way to placement estimates, though none of its
+  cells changed, and the estimates, not a cell, met the margin. After the
+  reroute the path read -1.2 ps on the flow's extraction and +0.6 ps at
+  sign-off.
 * **The decaps were lost.** The stage's ``remove_fillers`` took out the
   decaps with the fillers, and ``flow/eco_finish.tcl`` put back fillers
   only. r13's ``route.odb`` had 53,058 decaps, 8,440 um2 or 88.7% of the
