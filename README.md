@@ -134,8 +134,10 @@ Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
 CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,193 s at commit
-e23d86c. `.ci/run` with an empty HOME on a clean clone of commit 0314355
-passed in 1,196 s on an otherwise idle machine.
+e23d86c. `.ci/run` with an empty HOME on a clean clone of commit 53e04cf
+passed in 1,366 s at the lowest priority beside a 12-thread flow run, and
+on a clean clone of commit 0314355 in 1,196 s on an otherwise idle
+machine.
 
 ## Layout of the repository
 
