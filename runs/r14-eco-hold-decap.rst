@@ -100,6 +100,15 @@ The stage's own report now reads what sign-off reads, to 0.1 ps. The
 reroute took the thinnest endpoint, which was at 10 ps or more before it,
 to +7.2 ps, and setup at SS from +12.3 to +10.3 ps.
 
+Hold at FF of every endpoint under 25 ps, read on ``route.odb`` and on
+``final.odb`` of this run with the SPEF for each corner (outside the flow,
+two threads): the 26 endpoints that got delay cells read 14.6 ps or more
+after the reroute. Over the 8,006 other endpoints the reroute moved hold
+by -1.6 to +1.3 ps for 98% of them, and by -3.9 to +3.3 ps at the
+extremes. Endpoints under 10 ps: 25 before the stage (26 counted by the
+stage, which reads to 1e-3 ps below its target), 9 after; under 8 ps: 10
+before, 1 after.
+
 Sign-off
 --------
 
