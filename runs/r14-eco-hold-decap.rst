@@ -106,7 +106,7 @@ two threads): the 26 endpoints that got delay cells read 14.6 ps or more
 after the reroute. Over the 8,006 other endpoints the reroute moved hold
 by -1.6 to +1.3 ps for 98% of them, and by -3.9 to +3.3 ps at the
 extremes. Endpoints under 10 ps: 25 before the stage (26 counted by the
-stage, which reads to 1e-3 ps below its target), 9 after; under 8 ps: 10
+stage, whose slack the report rounds to two decimals), 9 after; under 8 ps: 10
 before, 1 after.
 
 Sign-off
