@@ -44,7 +44,9 @@ layout-check: repair
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/kainji_eq
 
 # full sign-off of the routed and streamed block, then the project's own checks
-signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+# Sign-off's rebuilt check compares views/ with the views built from this database, so they are
+# built first: run r15, from an empty build folder, stopped that check on a missing LEF.
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim four-state check-shares check-clocks check-floorplan-final; do \

@@ -174,7 +174,7 @@ NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make views-release` | copies the LEF and Liberty views into `views/` |
 | `make picture` | placement by unit, `doc/img/place.svg` |
 | `make worst-paths` | five worst setup paths at SS and hold paths at FF by unit, from the last sign-off run |
-| `make signoff` | builds GDS, runs the full `signoff run signoff/kainji_eq.toml` and the own checks: scan shift, four-state run, gated-flop and SLVT shares, skew and insertion at each corner, floorplan, fill and decap share on the routed database |
+| `make signoff` | builds GDS and the views, runs the full `signoff run signoff/kainji_eq.toml` and the own checks: scan shift, four-state run, gated-flop and SLVT shares, skew and insertion at each corner, floorplan, fill and decap share on the routed database |
 
 A stage reruns when the content of its scripts or inputs changes. `.ci/run`
 installs what it needs and calls `make -j2 test THREADS=8`.
