@@ -45,7 +45,7 @@ From run r06 on, timing in this table is sign-off's, on extracted parasitics
 at every corner, and the DRC column is the router's marker count, except
 where the notes name the flow's extraction. Run r13's ECO row was signed
 off with its views released in commit 7cca78b (``runs/r13-eco-reroute.rst``). Run r14 ran the ECO stage on a copy of r13's build folder, and its ECO
-row was signed off before and after its views were released in commit
-c1cec84 (``runs/r14-eco-hold-decap.rst``). Before r14 the flow read the
+row was signed off with its views released in commit c1cec84 (the
+sign-off before the release read r13's views from the copied folder) (``runs/r14-eco-hold-decap.rst``). Before r14 the flow read the
 SPEF once with two corners loaded, which read hold at FF about 1.8 ps
 worse than sign-off.

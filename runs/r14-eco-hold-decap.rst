@@ -113,9 +113,10 @@ Sign-off
 --------
 
 At commit 7aef93a, with release 1.1's views under ``views/``:
-**SIGNOFF PASS**, 30 checks passed (``rebuilt`` among them: the views of
-r13 and r14 agree within its tolerance). With this run's views released
-(commit c1cec84), ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the
+**SIGNOFF PASS**, 30 checks passed. Its ``rebuilt`` check, though, compared
+release 1.1's views with the views left in the copied build folder, which
+were r13's, so it did not judge this run's views (found in run r15). With
+this run's views built by ``make views`` and released (commit c1cec84), ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the
 same clone: **SIGNOFF PASS**, 29 checks passed, not applicable
 ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` (figures
 written). Every own check passed in both, the new fill and decap check

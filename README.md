@@ -20,7 +20,8 @@ commit 7aef93a, `make signoff THREADS=12` in a clean clone whose build
 folder was a copy of run r13's, so the stages through the detailed route
 were r13's (built from an empty build folder at commit 29659fe, with the
 same inputs) and the ECO stage, GDS and sign-off ran anew. It gave
-**SIGNOFF PASS** with 30 checks passing. Its views were released in commit
+SIGNOFF PASS with 30 checks passing, but its `rebuilt` check read r13's
+views from the copied folder. Its views were built and released in commit
 c1cec84, and `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in the same
 clone at that commit gave **SIGNOFF PASS** again (29 checks pass; `frozen`,
 `antenna`, `levels`, `faults` and `record` do not apply) and recorded
