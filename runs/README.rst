@@ -37,6 +37,7 @@ r13    29659fe  detailed route  +12.3     0         -0.7      0         0      8
 r13    29659fe  ECO reroute     +12.5     0         +0.6      0         0      84,004      sign-off, SIGNOFF PASS
 r14    7aef93a  detailed route  +12.3     0         +1.0      0         0      83,999      r13's, SPEF per corner
 r14    7aef93a  ECO reroute     +10.3     0         +7.2      0         0      84,026      sign-off, SIGNOFF PASS
+r15    cadcad8  ECO reroute     +10.3     0         +7.2      0         0      84,026      empty folder, SIGNOFF PASS
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -48,4 +49,6 @@ off with its views released in commit 7cca78b (``runs/r13-eco-reroute.rst``). Ru
 row was signed off with its views released in commit c1cec84 (the
 sign-off before the release read r13's views from the copied folder) (``runs/r14-eco-hold-decap.rst``). Before r14 the flow read the
 SPEF once with two corners loaded, which read hold at FF about 1.8 ps
-worse than sign-off.
+worse than sign-off. Run r15 built commit e5f731e from an empty build
+folder and signed it off at commit cadcad8, which only makes ``make
+signoff`` build the views first (``runs/r15-clean-rebuild.rst``).

@@ -27,6 +27,15 @@ clone at that commit gave **SIGNOFF PASS** again (29 checks pass; `frozen`,
 `antenna`, `levels`, `faults` and `record` do not apply) and recorded
 `runs/signoff.csv`. Every own check passed in both.
 
+Run r15 (`runs/r15-clean-rebuild.rst`) then rebuilt the committed state
+from an empty build folder in a clean clone: its `route.odb` equals r13's
+and its `final.odb` and `final.v` equal r14's byte for byte. Its first
+sign-off failed only because `make signoff` did not build the views that
+sign-off's `rebuilt` check reads; with that mended (commit cadcad8),
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in the same clone gave
+**SIGNOFF PASS** (29 checks) with every figure and `runs/signoff.csv` equal
+to r14's.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | throughput | 16 symbols per advancing cycle | 16 in every bench run | r14 |
@@ -119,9 +128,6 @@ Weaknesses that stay open (none fails a check):
 * After a delay cell goes in, the two nets it touches are timed on
   estimated wires until the reroute, so the stage's second round of delay
   cells rests on estimates for those nets.
-* Run r14 reused r13's stages through the detailed route from a copied
-  build folder; the committed state has not yet been built from an empty
-  build folder in one run.
 * Two mutants sit in a reset that no port can observe and two are
   equivalent by construction (`tb/README.rst`).
 
