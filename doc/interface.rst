@@ -182,6 +182,8 @@ Addr  Name            Type  Reset        Fields
 0x00  ``ID``          RO    0x4B45010K   ``K`` = ``FFE_TAPS``
 0x01  ``STEP``        RW    0x00002266   ``[2:0]`` training FFE, ``[6:4]`` training channel,
                                          ``[10:8]`` tracking FFE, ``[14:12]`` tracking channel
+0x02  ``SOFT``        RW    0x00000002   ``[1:0]`` soft-value scale code ``k``, magnitude
+                                         ``|D| >> (1 + k)`` (release 1.3)
 0x03  ``PATTERN``     RW    0x0000135F   ``[15:0]`` preamble, bit ``j`` is symbol ``j``
 0x04  ``STATUS``      W1C   0x00000000   ``[0]`` late, ``[1]`` far, ``[2]`` overlap, ``[3]`` order,
                                          ``[4]`` bad packet, ``[5]`` bad announcement,
@@ -195,7 +197,17 @@ Addr  Name            Type  Reset        Fields
 ====  ==============  ====  ===========  ====================================================
 
 Unlisted addresses read 0 and ignore writes. Fields not listed read 0. A
-read returns the value in its execute clock. A ``STATUS`` flag raised in the
+read returns the value in its execute clock. Release 1.2 has no register at
+0x02, so there a write to 0x02 is ignored; from release 1.3 on it sets the
+soft-value scale, and MAC software that wrote 0x02 as a spare address must
+stop doing so.
+
+A write to ``SOFT`` during a burst takes effect lane by lane. The Kainji-EQ
+specification (detector, soft value) gives the advancing cycle in which each
+lane of a word reads the code, so a word in the detector when the write
+executes can leave with its low lanes at the old scale and its high lanes at
+the new one. To give a whole burst one scale, write ``SOFT`` before the
+burst's first word reaches ``smp_data``. A ``STATUS`` flag raised in the
 clock of a write that clears it stays set. Counters wrap.
 
 Tap-store word

@@ -276,9 +276,28 @@ End: the final state is +1 when ``M[+1] - M[-1] <= 0`` (signed 10-bit), else
 -1. Its path bits at steps 8 to 23 are the decisions of lanes 0 to 15.
 
 Soft value: at step ``8 + i`` let ``D`` be the signed 10-bit difference
-``M'[-1] - M'[+1]`` of the new metrics and ``m = min(15, |D| >> 3)``. The
-soft value of lane ``i`` is ``m`` for a +1 decision and ``-max(m, 1)`` for
-a -1 decision, so its sign always equals the decision.
+``M'[-1] - M'[+1]`` of the new metrics and ``m = min(15, |D| >> (1 + k))``,
+where ``k`` is the scale code in ``SOFT[1:0]``. The soft value of lane ``i``
+is ``m`` for a +1 decision and ``-max(m, 1)`` for a -1 decision, so its sign
+always equals the decision. The reset code 2 gives ``|D| >> 3``, the only
+scale of release 1.2.
+
+The shifts stop at 1 and 4 because ``|D|`` is at most ``min(255, 2|h0|)`` on
+a step that is not forced. At the default ``h0`` of 0x20, codes 0 to 3 give
+at most 15, 8, 4 and 2, so a shift of 5 would waste the field, while code 0
+lets a weak burst reach the full 5-bit range.
+
+Lane ``i`` of word ``t`` is formed by ACS stage ``s = (9 + i) div 2``
+(stage 4 for lane 0, stage 12 for lane 15) during ``M = t + 7 + s``, and it
+uses the code that ``SOFT`` holds during that advancing cycle. A write
+changes ``SOFT`` at the end of its execute clock, so lanes formed in later
+advancing cycles use the new code. A word that is in the ACS stages when
+the write executes leaves with its low lanes at the old code and its high
+lanes at the new one. For example, a write that executes during ``M = 1581``
+gives word 1563 the new code in lane 15 only, word 1566 in lanes 9 to 15,
+and word 1570 in lanes 1 to 15. A write that executes before the first word
+of a burst reaches the input register covers the whole burst, since its
+lanes are formed at least 267 advancing cycles later.
 
 Tap store, recall and guard
 ---------------------------
