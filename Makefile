@@ -13,6 +13,7 @@ include flow/flow.mk
 include tests/gate.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 # reference model
 model-check:

@@ -66,6 +66,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the functional ECO adds the soft-scale cells and flops and removes the dead soft logic; fill gives way to them"
 
+# Goals of the ECO stage, set from the cut cones before it first ran: 878 new gates and 2 flops,
+# the old soft logic of 64 register inputs swept, and about 880 new nets, 438 cut nets with new
+# loads and the scan, clock and orphaned nets around them.
+[[goal]]
+figure = "cells_added"
+max = 950
+
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1600
+
 # released views of 1.3 against the ones just built from the ECO database
 [[rebuilt]]
 committed = "views/1.3/kainji_eq.lef"

@@ -1,0 +1,451 @@
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+read_libraries
+set release_dir $::env(RELEASE_DIR)
+read_db $release_dir/final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $build_dir/cones/edits.tcl
+
+foreach corner $corners {
+  read_spef -corner $corner $release_dir/final.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+report_stage eco_release extracted
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set inst_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_by_name [plain [$inst getName]] $inst
+}
+set net_by_name [dict create]
+foreach net [$block getNets] {
+  dict set net_by_name [plain [$net getName]] $net
+}
+
+# Nets of every pin, to find the wires that the edits touch
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [net_signatures $block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# new nets and cells
+set new_nets [dict create]
+foreach name $eco_nets {
+  dict set new_nets $name [odb::dbNet_create $block $name]
+}
+
+proc eco_net {ref} {
+  lassign $ref kind name
+  if {$kind eq "old"} {
+    if {![dict exists $::net_by_name $name]} {
+      error "eco: released net $name not found"
+    }
+    return [dict get $::net_by_name $name]
+  }
+  return [dict get $::new_nets $name]
+}
+
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master pins patched_name
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin ref} $pins {
+    [$inst findITerm $pin] connect [eco_net $ref]
+  }
+  lappend new_insts $inst
+}
+
+# Old nets at the changed endpoints lose their load; their drivers may then be dead.
+set orphans {}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name pin ref
+  set iterm [[dict get $inst_by_name $name] findITerm $pin]
+  lappend orphans [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [eco_net $ref]
+}
+
+# Dead gates, swept back from the orphaned nets
+proc is_logic {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {![regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP|fake)} $master]}]
+}
+
+set swept {}
+while {[llength $orphans]} {
+  set net [lindex $orphans end]
+  set orphans [lrange $orphans 0 end-1]
+  if {[$net getBTerms] ne {}} continue
+  set driver {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq {} || ![is_logic $driver]} continue
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set other [$iterm getNet]
+      if {[llength [$other getITerms]] > 1 || [$other getBTerms] ne {}} {
+        set live 1
+      }
+    }
+  }
+  if {$live} continue
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend swept [list [plain [$driver getName]] [[$driver getMaster] getName]]
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    if {![llength [$output getITerms]] && [$output getBTerms] eq {}} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach input [lsort -unique $inputs] {
+    lappend orphans $input
+  }
+}
+puts "eco: [llength $new_insts] cells added, [llength $swept] dead cells swept"
+
+# new flops
+# A new flop is a scan flop on the free clock. Its clock comes from the nearest flop whose clock
+# reaches the clock port through buffers alone, and it joins the chain of the nearest flop in a
+# chain of 688, after that flop, one new flop a chain, so that chain lengths stay within one.
+proc free_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 30} {incr depth} {
+    if {[$net getBTerms] ne {}} {
+      return 1
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq {}} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# chains of the release
+set chains [dict create]
+set chain_of [dict create]
+set chain_file [open $release_dir/scan_chains.txt]
+while {[gets $chain_file line] >= 0} {
+  if {[string match #* $line]} continue
+  lassign $line chain position name
+  dict lappend chains $chain $name
+  dict set chain_of $name [list $chain $position]
+}
+close $chain_file
+
+# Targets of new cells: the mean of the pins that they connect on old nets, then of their neighbours
+proc net_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    lassign [centre $inst] cx cy
+    incr x $cx
+    incr y $cy
+    incr count
+  }
+  if {!$count} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}] $count]
+}
+
+set flop_insts {}
+set flop_nets [dict create]
+foreach flop $eco_flops {
+  lassign $flop name master pins
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] [escaped $name]]
+  foreach {pin ref} $pins {
+    [$inst findITerm $pin] connect [eco_net $ref]
+  }
+  lappend flop_insts $inst
+}
+
+proc spread_targets {insts rounds} {
+  set targets [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $insts {
+      set x 0
+      set y 0
+      set weight 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst} continue
+          if {[$peer getPlacementStatus] ne "NONE"} {
+            lassign [centre $peer] px py
+          } elseif {[dict exists $targets [$peer getName]]} {
+            lassign [dict get $targets [$peer getName]] px py
+          } else {
+            continue
+          }
+          set x [expr {$x + $px}]
+          set y [expr {$y + $py}]
+          incr weight
+        }
+      }
+      if {$weight} {
+        dict set targets [$inst getName] [list [expr {$x / $weight}] [expr {$y / $weight}]]
+      }
+    }
+  }
+  return $targets
+}
+
+# flops first, from their loads and the write side, then the logic around them
+set targets [spread_targets [concat $new_insts $flop_insts] 20]
+
+set inserted {}
+set used_chains {}
+foreach inst $flop_insts {
+  lassign [dict get $targets [$inst getName]] fx fy
+  set best {}
+  set best_distance 1e18
+  set clock_best {}
+  set clock_distance 1e18
+  foreach other [$block getInsts] {
+    set master [[$other getMaster] getName]
+    if {![string match SDFH* $master]} continue
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $fx) + abs($oy - $fy)}]
+    set key [plain [$other getName]]
+    if {$distance < $best_distance && [dict exists $chain_of $key]} {
+      lassign [dict get $chain_of $key] chain position
+      if {[llength [dict get $chains $chain]] == 688 && $chain ni $used_chains
+          && $position < 687} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$distance < $clock_distance && [free_clock $other]} {
+      set clock_best $other
+      set clock_distance $distance
+    }
+  }
+  lassign [dict get $chain_of [plain [$best getName]]] chain position
+  lappend used_chains $chain
+  set next_name [lindex [dict get $chains $chain] [expr {$position + 1}]]
+  set next [dict get $inst_by_name $next_name]
+  # the next flop's scan input now comes from the new flop
+  set si_net [[$next findITerm SI] getNet]
+  [$inst findITerm SI] connect $si_net
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  [$inst findITerm CLK] connect [[$clock_best findITerm CLK] getNet]
+  lappend inserted [list $chain $position [plain [$inst getName]]]
+  puts "eco scan: [plain [$inst getName]] after position $position of chain $chain\
+    ([format %.1f [expr {double($best_distance) / $dbu}]] um), clock from [plain [$clock_best getName]]"
+}
+
+# chain file of the ECO database
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# chain position instance, position 0 next to scan_in, names as in the netlist without escapes"
+dict for {chain names} $chains {
+  set position 0
+  foreach name $names {
+    puts $chain_file "$chain $position $name"
+    incr position
+    foreach entry $inserted {
+      if {[lindex $entry 0] == $chain && [lindex $entry 2] ne {} && $position == [lindex $entry 1] + 1} {
+        puts $chain_file "$chain $position [lindex $entry 2]"
+        incr position
+      }
+    }
+  }
+}
+close $chain_file
+
+# placement
+# The fill is out, every released cell is locked, and the legalizer places only the new cells. The
+# fill goes back afterwards in the same order as in the release, so it changes only near them.
+foreach inst [concat $new_insts $flop_insts] {
+  lassign [dict get $targets [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {int($x - [$master getWidth] / 2)}]
+  set y [expr {int($y - [$master getHeight] / 2)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] >= 0 || [lsearch -exact $flop_insts $inst] >= 0} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# moves of the new cells from their targets
+set moves {}
+foreach inst [concat $new_insts $flop_insts] {
+  lassign [dict get $targets [$inst getName]] x y
+  lassign [centre $inst] cx cy
+  lappend moves [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+}
+set moves [lsort -real $moves]
+puts "eco place: legalizing moved new cells by [format %.1f [lindex $moves [expr {[llength $moves] / 2}]]] um\
+  (median), [format %.1f [lindex $moves end]] um (most)"
+
+proc endpoint_report {label} {
+  set slacks {}
+  foreach endpoint $::eco_endpoints {
+    set pin [get_pins -of_objects [get_cells [escaped [lindex $endpoint 0]]] -filter "name == [lindex $endpoint 1]"]
+    lappend slacks [list [format %.1f [get_property $pin slack_max]] [format %.1f [get_property $pin slack_min]] [lindex $endpoint 0]]
+  }
+  foreach inst $::flop_insts {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+    lappend slacks [list [format %.1f [get_property $pin slack_max]] [format %.1f [get_property $pin slack_min]] [plain [$inst getName]]]
+  }
+  set slacks [lsort -real -index 0 $slacks]
+  puts "eco $label: worst setup at changed endpoints [lindex $slacks 0]"
+  foreach entry [lrange $slacks 0 9] {
+    puts "  setup $entry"
+  }
+  set slacks [lsort -real -index 1 $slacks]
+  puts "eco $label: worst hold at changed endpoints [lindex $slacks 0]"
+}
+
+endpoint_report placed_unestimated
+estimate_parasitics -placement
+report_stage eco_placed
+endpoint_report placed
+puts "eco placed: setup SS [sta::format_time [sta::worst_slack_scene [sta::find_scene SS] max] 1] ps,\
+  hold FF [sta::format_time [sta::worst_slack_scene [sta::find_scene FF] min] 1] ps"
+
+write_db $build_dir/eco_placed.odb
+
+# fill, in the release's order of masters
+filler_placement [concat {*}[lmap flavour {L SL} {
+  lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $cell _ASAP7_75t_ $flavour}
+}]]
+global_connect
+check_placement
+
+# changes against the release
+set after [net_signatures $block]
+set touched {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+set removed_nets 0
+dict for {name pins} $before {
+  if {![dict exists $after $name]} {
+    incr removed_nets
+  }
+}
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $placed_before $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $placed_before] + $added - [llength [$block getInsts]]}]
+puts "eco: instances added $added, removed $removed, moved $moved, resized $resized (fill included)"
+puts "eco: [llength $touched] nets changed, $removed_nets nets removed"
+set touched_file [open $build_dir/reports/eco_touched_nets.txt w]
+foreach name [lsort $touched] {
+  puts $touched_file [plain $name]
+}
+close $touched_file
+
+# Only the changed nets lose their wires, and global route gives them new guides.
+foreach name $touched {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+write_db $build_dir/eco_guided.odb

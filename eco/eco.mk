@@ -1,0 +1,110 @@
+# Release 1.3: the soft-value scale as a functional ECO on release 1.2's routed database
+#
+# The patches apply to a copy of the tree, the copy's RTL is synthesized with the frozen script,
+# and the ECO stage edits release 1.2's final.odb into build/eco/kainji_eq/final.odb.
+
+ECO_BUILD = $(BUILD)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_DIR = $(ECO_BUILD)/kainji_eq
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/cases.patch eco/bench.patch
+ECO_TREE = rtl model tb tests design.json
+ECO_CONFIG = signoff/kainji_eq_eco.toml
+ECO_STAMPS = $(ECO_DIR)/stamps
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+ECO_LIBERTY = $(wildcard $(BUILD_DIR)/lib/*_SS_*.lib)
+ECO_RUN = mkdir -p $(ECO_DIR)/logs && BUILD_DIR=$(ECO_DIR) RELEASE_DIR=$(BUILD_DIR) \
+  /usr/bin/time -f '$@: %e s, %M kB' -a -o $(ECO_DIR)/logs/runtime.txt
+
+.PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-final eco-views eco-views-release \
+  eco-bench eco-mutants eco-signoff eco-cases-check eco-model-check
+
+define eco_stamp
+	@mkdir -p $(ECO_STAMPS)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# patched copy
+$(ECO_STAMPS)/src.sum: $(ECO_PATCHES) $(shell find $(ECO_TREE) -type f 2>/dev/null | sort) FORCE
+	$(eco_stamp)
+
+eco-src: $(ECO_SRC)/.patched
+$(ECO_SRC)/.patched: $(ECO_STAMPS)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-model-check: eco-src
+	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
+
+eco-cases-check: eco-src
+	rm -rf $(ECO_BUILD)/cases
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --out $(abspath $(ECO_BUILD))/cases
+	diff -r -q -x README.md $(ECO_SRC)/tests/cases $(ECO_BUILD)/cases
+
+# patched netlist, from the frozen synthesis script
+eco-synth: $(ECO_DIR)/synth.v
+$(ECO_DIR)/synth.v: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/synth.v
+
+# cones cut at proved equal nets
+eco-cones: $(ECO_DIR)/cones/edits.tcl
+$(ECO_STAMPS)/cones.sum: eco/cones.py $(BUILD_DIR)/final.v $(ECO_DIR)/synth.v FORCE
+	$(eco_stamp)
+$(ECO_DIR)/cones/edits.tcl: $(ECO_STAMPS)/cones.sum $(BUILD_DIR)/lib/.unpacked
+	rm -rf $(ECO_DIR)/cones
+	$(ECO_RUN) $(PYTHON) eco/cones.py --released $(BUILD_DIR)/final.v --patched $(ECO_DIR)/synth.v \
+	  --liberty $(ECO_LIBERTY) --out $(ECO_DIR)/cones > $(ECO_DIR)/logs/cones.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/cones.log; exit 1; }
+	grep "^cones:" $(ECO_DIR)/logs/cones.log
+
+# edits, placement and guides
+eco-place: $(ECO_DIR)/eco_guided.odb
+$(ECO_STAMPS)/place.sum: eco/apply.tcl flow/common.tcl $(FLOW_SDC) $(BUILD_DIR)/final.odb FORCE
+	$(eco_stamp)
+$(ECO_DIR)/eco_guided.odb: $(ECO_STAMPS)/place.sum $(ECO_DIR)/cones/edits.tcl $(BUILD_DIR)/final.spef
+	$(ECO_RUN) $(OPENROAD) eco/apply.tcl > $(ECO_DIR)/logs/apply.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/apply.log; rm -f $@; exit 1; }
+	grep "^eco" $(ECO_DIR)/logs/apply.log
+
+# detailed route of the changed nets
+eco-route: $(ECO_DIR)/eco_routed.odb
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route.tcl
+	$(ECO_RUN) $(OPENROAD) eco/route.tcl > $(ECO_DIR)/logs/route.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/route.log; rm -f $@; exit 1; }
+
+# supplies, final database, netlist and extraction, as in the release's ECO stage
+eco-final: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_routed.odb flow/eco_finish.tcl
+	$(ECO_RUN) $(OPENROAD) flow/eco_finish.tcl > $(ECO_DIR)/logs/finish.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/finish.log; rm -f $@; exit 1; }
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_OUT=$(ECO_DIR) $(ECO_DIR)/final.gds
+
+eco-views: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_OUT=$(ECO_DIR) views
+
+eco-views-release: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_OUT=$(ECO_DIR) \
+	  RELEASE_DIR=views/1.3 views-release
+
+# sign-off groups of the ECO configuration that need only the patched copy
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-eco-bench
+
+eco-mutants: eco-src
+	signoff run $(ECO_CONFIG) --only mutants --out $(BUILD)/signoff-eco-mutants
+
+# full sign-off of the ECO database and the own checks on it
+eco-signoff: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-views
+	@status=0; \
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff-eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in scan-sim check-shares check-clocks check-floorplan-final; do \
+	  $(MAKE) --no-print-directory $$check BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/final.v \
+	    CHAINS=$(ECO_DIR)/scan_chains.txt ODB=$(ECO_DIR)/final.odb CHECK_DIR=$(ECO_BUILD)/checks \
+	    || { echo "FAIL  own check $$check (ECO)"; status=1; }; \
+	done; \
+	exit $$status
