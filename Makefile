@@ -13,7 +13,10 @@ include flow/flow.mk
 include tests/gate.mk
 include flow/checks.mk
 include flow/views.mk
+# The ECO's targets call make again on its own folder, where the release's rules serve alone.
+ifndef ECO_INNER
 include eco/eco.mk
+endif
 
 # reference model
 model-check:
@@ -55,8 +58,9 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	done; \
 	exit $$status
 
-# the command that CI runs
-test: model-check cases-check unit four-state bench mutants early layout-check
+# the command that CI runs, with the ECO's patched copy checked beside the release
+test: model-check cases-check unit four-state bench mutants early layout-check \
+  eco-model-check eco-cases-check eco-bench eco-mutants
 
 clean:
 	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit $(BUILD)/scan-sim $(BUILD)/four-state

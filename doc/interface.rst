@@ -206,8 +206,15 @@ A write to ``SOFT`` during a burst takes effect lane by lane. The Kainji-EQ
 specification (detector, soft value) gives the advancing cycle in which each
 lane of a word reads the code, so a word in the detector when the write
 executes can leave with its low lanes at the old scale and its high lanes at
-the new one. To give a whole burst one scale, write ``SOFT`` before the
-burst's first word reaches ``smp_data``. A ``STATUS`` flag raised in the
+the new one. Because the delay line holds 256 advancing cycles, a write
+made just before a burst's first word reaches ``smp_data`` also rescales
+most of the previous burst. To give each of two bursts its own scale, the
+write must execute after the ``dec_last`` pulse of the earlier burst (last
+word ``t_l``) and no later than ``T = S + 266`` for the later one (start
+word ``S``). That window is ``S - t_l - 14`` advancing cycles long, 11 at the
+guard of 24 words, so the MAC must issue the packet early enough for its
+execute clock to fall inside. Release 1.2 reads 0 at 0x02 and release 1.3
+reads the code, 2 after reset, which lets software tell the two apart. A ``STATUS`` flag raised in the
 clock of a write that clears it stays set. Counters wrap.
 
 Tap-store word

@@ -270,6 +270,7 @@ set targets [spread_targets [concat $new_insts $flop_insts] 20]
 
 set inserted {}
 set used_chains {}
+set scan_next {}
 foreach inst $flop_insts {
   lassign [dict get $targets [$inst getName]] fx fy
   set best {}
@@ -299,6 +300,7 @@ foreach inst $flop_insts {
   lappend used_chains $chain
   set next_name [lindex [dict get $chains $chain] [expr {$position + 1}]]
   set next [dict get $inst_by_name $next_name]
+  lappend scan_next $next
   # the next flop's scan input now comes from the new flop
   set si_net [[$next findITerm SI] getNet]
   [$inst findITerm SI] connect $si_net
@@ -329,6 +331,33 @@ dict for {chain names} $chains {
 }
 close $chain_file
 
+# slack at the changed endpoints, the new flops and the scan inputs after them
+proc endpoint_report {label} {
+  set slacks {}
+  foreach endpoint $::eco_endpoints {
+    set pin [get_pins -of_objects [get_cells [escaped [lindex $endpoint 0]]] -filter "name == [lindex $endpoint 1]"]
+    lappend slacks [list [format %.1f [get_property $pin slack_max]] [format %.1f [get_property $pin slack_min]] [lindex $endpoint 0]]
+  }
+  foreach inst $::flop_insts {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+    lappend slacks [list [format %.1f [get_property $pin slack_max]] [format %.1f [get_property $pin slack_min]] [plain [$inst getName]]]
+  }
+  set slacks [lsort -real -index 0 $slacks]
+  puts "eco $label: worst setup at changed endpoints [lindex $slacks 0]"
+  foreach entry [lrange $slacks 0 9] {
+    puts "  setup $entry"
+  }
+  foreach inst $::scan_next {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == SI"]
+    lappend slacks [list [format %.1f [get_property $pin slack_max]] [format %.1f [get_property $pin slack_min]] [plain [$inst getName]]/SI]
+  }
+  set slacks [lsort -real -index 1 $slacks]
+  puts "eco $label: worst hold at changed endpoints [lindex $slacks 0]"
+  foreach entry [lrange $slacks 0 4] {
+    puts "  hold $entry"
+  }
+}
+
 # placement
 # The fill is out, every released cell is locked, and the legalizer places only the new cells. The
 # fill goes back afterwards in the same order as in the release, so it changes only near them.
@@ -354,6 +383,44 @@ foreach inst $locked {
 }
 check_placement
 
+# buffering of the new nets
+# The scale code fans out to the shift selects of every soft lane across the detector. Only new
+# nets may get buffers: every released cell and net is dont_touch for the repair, so the loop
+# nets that the new cones tap keep their drivers and wires.
+endpoint_report placed_unestimated
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach name $eco_nets {
+  unset_dont_touch [get_nets $name]
+}
+set cells_before [llength [$block getInsts]]
+repair_design
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]] && [lsearch -exact $new_insts $inst] < 0
+      && [lsearch -exact $flop_insts $inst] < 0} {
+    lappend buffers $inst
+  }
+}
+puts "eco repair: [llength $buffers] buffers on new nets"
+if {[llength $buffers]} {
+  foreach inst [concat $new_insts $flop_insts] {
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [concat $locked $new_insts $flop_insts] {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set new_insts [concat $new_insts $buffers]
+}
+
 # moves of the new cells from their targets
 set moves {}
 foreach inst [concat $new_insts $flop_insts] {
@@ -365,26 +432,7 @@ set moves [lsort -real $moves]
 puts "eco place: legalizing moved new cells by [format %.1f [lindex $moves [expr {[llength $moves] / 2}]]] um\
   (median), [format %.1f [lindex $moves end]] um (most)"
 
-proc endpoint_report {label} {
-  set slacks {}
-  foreach endpoint $::eco_endpoints {
-    set pin [get_pins -of_objects [get_cells [escaped [lindex $endpoint 0]]] -filter "name == [lindex $endpoint 1]"]
-    lappend slacks [list [format %.1f [get_property $pin slack_max]] [format %.1f [get_property $pin slack_min]] [lindex $endpoint 0]]
-  }
-  foreach inst $::flop_insts {
-    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
-    lappend slacks [list [format %.1f [get_property $pin slack_max]] [format %.1f [get_property $pin slack_min]] [plain [$inst getName]]]
-  }
-  set slacks [lsort -real -index 0 $slacks]
-  puts "eco $label: worst setup at changed endpoints [lindex $slacks 0]"
-  foreach entry [lrange $slacks 0 9] {
-    puts "  setup $entry"
-  }
-  set slacks [lsort -real -index 1 $slacks]
-  puts "eco $label: worst hold at changed endpoints [lindex $slacks 0]"
-}
 
-endpoint_report placed_unestimated
 estimate_parasitics -placement
 report_stage eco_placed
 endpoint_report placed
@@ -399,6 +447,9 @@ filler_placement [concat {*}[lmap flavour {L SL} {
 }]]
 global_connect
 check_placement
+
+# The 1.3 LEF gives clk as USE CLOCK.
+[$block findBTerm clk] setSigType CLOCK
 
 # changes against the release
 set after [net_signatures $block]

@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
+--- a/tb/README.rst	2026-12-25 18:31:58.351065147 +0000
++++ b/tb/README.rst	2026-12-25 18:32:01.225783184 +0000
 @@ -5,7 +5,9 @@
  parameters) from a recorded case and checks it at its ports. A case is
  produced by the reference model in ``model/`` and stored under
@@ -37,19 +37,41 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
      build/tb/obj/kainji_eq_tb +test=reset_start +verilator+rand+reset+2 +verilator+seed+3 +period_ns=1
  
-+The ``soft_scale`` case is not among the runs of ``design.json``, which
-+already holds the twelve runs the bench allows per design. It is run by
-+hand with a bench built from the RTL of the patched copy
-+(``build/eco/src``), started from the root::
++The ``soft_scale`` case runs only on the patched copy of the tree. In the
++ECO's design file it takes the place of the fifth ``reset_start`` seed,
++which moves to the extra benches, because a design allows twelve runs. By
++hand, with a bench built from the patched copy's RTL, from the root::
 +
 +    build/tb/obj/kainji_eq_tb +test=soft_scale +cases=build/eco/src/tests/cases +period_ns=1
 +
  Mutants that no port can observe
  --------------------------------
  
+@@ -186,7 +200,7 @@
+ 
+ The third keeps the clock gate of the ``ANNOUNCE`` counters open
+ (``rst`` stuck at 1 in ``evt_accept | evt_reject | rst``, the enable of
+-``u_pkt_decoder.u_regs.u_announce_gate``, ``rtl/reg_file.sv`` line 112).
++``u_pkt_decoder.u_regs.u_announce_gate``, ``rtl/reg_file.sv`` line 124).
+ The counters load ``accepted + evt_accept`` and ``rejected + evt_reject``,
+ so an edge without an event loads the values they already hold. Only the
+ gate's toggling changes.
+@@ -199,3 +213,12 @@
+ The check sets such mutants aside only when its proof finishes within its
+ time, which it does not on this design. The ``reset_start`` runs start
+ these stages and counters from random values, and the four still survive.
++
++On the patched RTL of release 1.3 the draw leaves the same four survivors
++(90% of all mutants and 95% of the control mutants killed). None of its
++mutants falls in the new soft-scale logic, so the draw says nothing about
++it. Mutations made by hand there were each caught by ``soft_scale``: the
++``SOFT`` write taking effect one clock late, the odd
++lanes reading the code one advancing cycle late, the rounding of code 3
++taken from the wrong bits, the rounding up to 16 left out of the
++saturation, and ``max(m, 1)`` dropped from the sign rule.
 diff -ruN a/tb/kainji_eq_tb.sv b/tb/kainji_eq_tb.sv
---- a/tb/kainji_eq_tb.sv
-+++ b/tb/kainji_eq_tb.sv
+--- a/tb/kainji_eq_tb.sv	2026-12-25 18:31:58.351294788 +0000
++++ b/tb/kainji_eq_tb.sv	2026-12-25 18:31:58.358188086 +0000
 @@ -14,6 +14,8 @@
    localparam int LATENCY = 281;
    localparam int GUARD_ADVANCES = 24;

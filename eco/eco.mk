@@ -15,7 +15,7 @@ ECO_LIBERTY = $(wildcard $(BUILD_DIR)/lib/*_SS_*.lib)
 ECO_RUN = mkdir -p $(ECO_DIR)/logs && BUILD_DIR=$(ECO_DIR) RELEASE_DIR=$(BUILD_DIR) \
   /usr/bin/time -f '$@: %e s, %M kB' -a -o $(ECO_DIR)/logs/runtime.txt
 
-.PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-final eco-views eco-views-release \
+.PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-final eco-gds eco-views eco-views-release \
   eco-bench eco-mutants eco-signoff eco-cases-check eco-model-check
 
 define eco_stamp
@@ -47,7 +47,7 @@ eco-cases-check: eco-src
 # patched netlist, from the frozen synthesis script
 eco-synth: $(ECO_DIR)/synth.v
 $(ECO_DIR)/synth.v: $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/synth.v
+	$(MAKE) --no-print-directory ECO_INNER=1 BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/synth.v
 
 # cones cut at proved equal nets
 eco-cones: $(ECO_DIR)/cones/edits.tcl
@@ -71,9 +71,20 @@ $(ECO_DIR)/eco_guided.odb: $(ECO_STAMPS)/place.sum $(ECO_DIR)/cones/edits.tcl $(
 
 # detailed route of the changed nets
 eco-route: $(ECO_DIR)/eco_routed.odb
+# An attempt that stops at a pin without access point (exit 3) names its net, and the next
+# attempt unwires it as well. Every attempt keeps its log.
+ECO_ROUTE_ATTEMPTS ?= 4
 $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route.tcl
-	$(ECO_RUN) $(OPENROAD) eco/route.tcl > $(ECO_DIR)/logs/route.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/route.log; rm -f $@; exit 1; }
+	rm -f $(ECO_DIR)/reports/eco_unheld_nets.txt $@
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  echo "eco route: attempt $$attempt"; \
+	  status=0; \
+	  $(ECO_RUN) $(OPENROAD) eco/route.tcl > $(ECO_DIR)/logs/route_$$attempt.log 2>&1 || status=$$?; \
+	  grep "^eco route" $(ECO_DIR)/logs/route_$$attempt.log; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { tail -20 $(ECO_DIR)/logs/route_$$attempt.log; exit 1; }; \
+	done; \
+	echo "eco route: still no access after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 # supplies, final database, netlist and extraction, as in the release's ECO stage
 eco-final: $(ECO_DIR)/final.odb
@@ -81,15 +92,17 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_routed.odb flow/eco_finish.tcl
 	$(ECO_RUN) $(OPENROAD) flow/eco_finish.tcl > $(ECO_DIR)/logs/finish.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/finish.log; rm -f $@; exit 1; }
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_OUT=$(ECO_DIR) $(ECO_DIR)/final.gds
+# GDS and views, by the release's rules with the ECO database and folder
+ECO_VIEWS = $(MAKE) --no-print-directory ECO_INNER=1 VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_OUT=$(ECO_DIR)
+
+eco-gds: $(ECO_DIR)/final.odb
+	$(ECO_VIEWS) gds
 
 eco-views: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_OUT=$(ECO_DIR) views
+	$(ECO_VIEWS) views
 
 eco-views-release: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_OUT=$(ECO_DIR) \
-	  RELEASE_DIR=views/1.3 views-release
+	$(ECO_VIEWS) RELEASE_DIR=views/1.3 views-release
 
 # sign-off groups of the ECO configuration that need only the patched copy
 eco-bench: eco-src
@@ -99,12 +112,17 @@ eco-mutants: eco-src
 	signoff run $(ECO_CONFIG) --only mutants --out $(BUILD)/signoff-eco-mutants
 
 # full sign-off of the ECO database and the own checks on it
-eco-signoff: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-views
+# The scan and four-state runs are called directly, so that their output stays under build/eco.
+ECO_CHECKS = $(MAKE) --no-print-directory ECO_INNER=1 BUILD_DIR=$(ECO_DIR) ODB=$(ECO_DIR)/final.odb CHECK_DIR=$(ECO_BUILD)/checks
+
+eco-signoff: eco-gds eco-views eco-src
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff-eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim check-shares check-clocks check-floorplan-final; do \
-	  $(MAKE) --no-print-directory $$check BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/final.v \
-	    CHAINS=$(ECO_DIR)/scan_chains.txt ODB=$(ECO_DIR)/final.odb CHECK_DIR=$(ECO_BUILD)/checks \
-	    || { echo "FAIL  own check $$check (ECO)"; status=1; }; \
+	SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(SCAN_THREADS) sh tests/scan/run.sh $(ECO_DIR)/final.v \
+	  $(ECO_DIR)/scan_chains.txt $(ECO_BUILD)/scan-sim || { echo "FAIL  own check scan-sim (ECO)"; status=1; }; \
+	sh $(ECO_SRC)/tests/four_state/run.sh $(abspath $(ECO_BUILD))/four-state $(FOUR_STATE_DEFINES) \
+	  -- $(FOUR_STATE_PLUSARGS) || { echo "FAIL  own check four-state (ECO)"; status=1; }; \
+	for check in check-shares check-clocks check-floorplan-final; do \
+	  $(ECO_CHECKS) $$check || { echo "FAIL  own check $$check (ECO)"; status=1; }; \
 	done; \
 	exit $$status
