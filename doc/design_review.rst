@@ -254,3 +254,163 @@ R20       supply straps on M5 and M7                             supply wires on
 R21       116.6 ps at SS over flops and macros together          flop skew 45.5, 35.7 and 31.5 ps at SS, TT and FF;
                                                                  macro lead 19.5 to 66.1 ps at SS
 ========  =====================================================  =====================================================
+
+Review of the soft-value scale change
+-------------------------------------
+
+The ``SOFT`` register of release 1.3 and the scaled soft magnitude were
+reviewed twice after release 1.2, each time by a reviewer who had no part
+in the change. The first reading (rows E1 to E5) was of the change as
+first drawn, against the requirements, the specification, the RTL, the
+model and the sign-off configuration. It found no fault in the generalized
+rounding, and the 9-bit gap suffices because ``|D|`` stays at or below 255.
+The second reading (rows E6 on) was of the specification and the patches
+as they stand, against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change as first drawn used shifts of 2 to 5, with reset code 1
+       for release 1.2's shift of 3. On an unforced step ``|D|`` is at most
+       ``min(255, 2|h0|)``, so at the default ``h0`` of 0x20 the four codes
+       reach at most 15, 8, 4 and 2, and a shift of 5 reaches at most 7 for
+       any burst. Two of the three new codes would only shrink a range that
+       the present shift already half fills.
+     - serious
+     - Shifts of 1 to 4, ``m = min(15, |D| >> (1 + k))``, with reset code 2
+       for release 1.2's values.
+     - ``soft_scale``: every code over four ONUs of different level and
+       ``h0``, saturation at 15 at codes 0 and 1
+   * - E2
+     - Release 1.2's ``registers`` case writes 0x02 as its unmapped address
+       (0xFFFFFFFF, 0x12345678, 0xA5, 0xFFFF0000, then 0x1C) and expects
+       reads of 0. On the patched RTL it would read the code back and run
+       its later bursts at another scale, so the release cases could not
+       serve as the regression of code 2.
+     - minor
+     - The probe moves to 0x0B. Every other case runs unchanged, and the
+       interface notes say that 0x02 is now a register.
+     - the eleven release cases on the patched RTL (ECO configuration's
+       bench)
+   * - E3
+     - Cones bounded by registers would copy a stage's first trellis step
+       with each soft bit of stages 4 to 11, because those bits depend on
+       ``gap_mid``. That is about 3,000 to 5,000 cells and some 900
+       rerouted loop nets on paths with +13 to +14 ps at SS, against a few
+       hundred cells of soft logic.
+     - serious
+     - Each new cone is cut at nets of release 1.2's netlist that are
+       proved equal to the patched netlist's, and the stage's goals are
+       set from what remains.
+     - ``eco/cones.py`` before the stage; ``cells_added`` and
+       ``nets_rerouted`` goals, ``equiv`` and ``slack`` of the ECO
+       configuration
+   * - E4
+     - Two new flops in one chain would make it 690 or 691 flops long
+       against chains of 688 and 689, and the frozen chain check fails on
+       a spread of more than one.
+     - minor
+     - One new flop goes into each of two 688-flop chains near it. Both
+       chains then have odd length and an inverted ``scan_out``, which the
+       ECO's chain file and the integration notes state.
+     - floorplan and chain check and scan shift run on the ECO database
+   * - E5
+     - CI already took 1,196 to 1,366 s, and a second configuration's
+       bench, coverage and mutants add about as much again. A
+       configuration run from a copy under ``build/`` also fails ``lock``,
+       which looks for the lock from the project's root.
+     - minor
+     - The ECO configuration runs from the project's root and names the
+       patched copy's files. Each CI target is measured, and the README
+       says what only ``make signoff`` runs.
+     - timed ``.ci/run`` on a clean clone
+   * - E6
+     - The interface notes told MAC software to write ``SOFT`` before a
+       burst's first word reaches ``smp_data``. Such a write also rescales
+       the previous burst's words still in the delay line: with burst A on
+       words 256 to 399, burst B from word 424 and code 0 written at
+       ``T = 413``, all 144 words of A left at the new scale in a model run.
+     - serious
+     - The specification gives the window on the time base (a write at
+       ``T = t_l + 275`` or later keeps burst A at the old code, one at
+       ``T = S + 266`` or earlier gives burst B the new one, no window
+       when ``S - t_l`` is below 9), and the interface notes give the MAC's
+       rule: after A's ``dec_last`` pulse and no later than ``S + 266``.
+     - model self-check ``test_soft_write_window`` (bursts 9 words apart,
+       a write in the one cycle of the window, and one a cycle early and a
+       cycle late, which change only lane 15 of ``t_l`` and lane 0 of
+       ``S``); ``soft_scale`` writes in that cycle at clock 2887
+   * - E7
+     - The specification gave the largest values of codes 0 to 3 at the
+       default ``h0`` as 15, 8, 4 and 2, the figures of the rejected shifts
+       2 to 5. With shifts 1 to 4 and ``|D|`` at most 64 they are 15, 15, 8
+       and 4.
+     - minor
+     - Corrected in the specification.
+     - reading of the text against a model run of 20,000 blocks at
+       ``h0`` = 0x20
+   * - E8
+     - The integration notes and the specification gave release 1.2's
+       chains (two inverted, 11,010 scan flops). After the ECO four chains
+       are 689 flops long and inverted, and 11,012 flops are in chains, so
+       a shift test built from the notes would fail two chains.
+     - serious
+     - The integration notes give the chains of release 1.3 from the ECO's
+       chain file.
+     - scan shift run and chain check on the ECO database
+   * - E9
+     - Nothing told software which release it drives, and ``ID`` is the
+       same in both.
+     - minor
+     - ``ID`` stays as it is, because the change is limited to the
+       ``SOFT`` register. The interface notes give the probe instead:
+       0x02 reads 0 on release 1.2 and the code (2 after reset) on 1.3.
+     - ``registers`` and ``soft_scale`` reads of 0x02
+   * - E10
+     - The patched bench notes said that ``soft_scale`` is run only by
+       hand, while the ECO's design file runs it in place of one
+       ``reset_start`` seed. The ``reset_start`` read-back did not include
+       ``SOFT``, and the ECO's own checks left out the four-state run.
+     - minor
+     - The notes say that the fifth ``reset_start`` seed moves to the extra
+       benches, ``reset_start`` reads ``SOFT`` back, and ``make signoff``
+       runs the four-state run on the patched RTL.
+     - ECO configuration's bench and extra benches (``reset_start`` now
+       fails on release 1.2's RTL, which reads 0 at 0x02); ``make signoff``
+   * - E11
+     - The new shift selects and rounding hang on the gap nets of the
+       add-compare-select loop, whose paths had +13 to +14 ps at SS. Extra
+       load on them, or a cone not cut off from them, can use up that
+       margin.
+     - note
+     - The ECO taps the loop only at nets proved equal to the patched
+       netlist's, buffers only new nets, and reports slack at every changed
+       endpoint before and after placement.
+     - ECO run record; ``slack`` of the ECO configuration
+   * - E12
+     - The specification's example covered only a write whose execute
+       clock advances.
+     - note
+     - A write that executes in a clock without advance acts as one in the
+       advancing cycle before it.
+     - ``soft_scale`` writes at clocks 1886 and 2369
+   * - E13
+     - Every timing rule of the code rested on one case with a single write
+       during a payload, and no run wrote an address that a 4-bit decode
+       would alias onto 0x02.
+     - note
+     - ``soft_scale`` gains a write in a clock without advance during a
+       payload (clock 2369), one in a run of 16 such clocks between bursts
+       (clock 1886), and a write to 0x12 followed by a read of 0x02 (clock
+       2440). A mutant that decodes only four address bits fails it.
+     - ``soft_scale``
+
+The window rule is tested with bursts 9 words apart, the shortest gap that
+has a window, and not at the guard of 24 words that the MAC rule assumes.

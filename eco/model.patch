@@ -219,7 +219,7 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
      default_tap_word,
  )
  
-@@ -178,6 +178,85 @@
+@@ -178,6 +178,157 @@
          assert narrow == wide, (ys, h0, h1, h2, start, forced)
  
  
@@ -300,6 +300,78 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
 +            differ += sum(1 for i in range(16) if before[pulse][1][i] != after[pulse][1][i])
 +    assert mixed == list(range(switch - 19, switch - 11)), (mixed, switch)
 +    assert differ > 16, differ
++
++
++def _soft_write_at(builder, code, target):
++    """Offer a SOFT write so that it executes in advancing cycle `target`."""
++    builder.run_until(lambda: builder.time >= target - 4)
++    while True:
++        probe = builder.fork()
++        probe.write_reg(REG_SOFT, code)
++        probe.run_until(lambda: probe.model.soft == code)
++        if probe.time - 1 >= target:
++            break
++        builder.tick()
++    builder.write_reg(REG_SOFT, code)
++    builder.run_until(lambda: builder.model.soft == code)
++
++    # a write in a clock without advance counts in the advancing cycle before it
++    assert builder.time - 1 == target, (builder.time - 1, target)
++
++
++def test_soft_write_window():
++    builder = fresh(27)
++    plan = [{"onu": 0x31, "lane": 0, "preamble": 16, "payload": 40, "guard": 30},
++            {"onu": 0x32, "lane": 0, "preamble": 16, "payload": 40, "guard": 8}]
++    first, second = builder.traffic(plan)
++    last, start = first["last"], second["start"]
++    assert start - last == 9
++    assert builder.time < first["start"] + timing.DELAY_WORDS
++
++    # references at codes 2 and 0 throughout, then writes of code 0 around the window
++    old = builder.fork()
++    new = builder.fork()
++    new.model.soft = 0
++    runs = {}
++    for target in (last + 274, last + 275, start + 267):
++        runs[target] = builder.fork()
++        _soft_write_at(runs[target], 0, target)
++    for run in [old, new] + list(runs.values()):
++        run.flush()
++
++    def soft(run, burst):
++        table = run.decisions()
++        values = {}
++        for word in range(burst["start"], burst["last"] + 1):
++            data, lanes, _, _ = table[(run.epoch, word)]
++            assert data is not None
++            values[word] = (data, lanes)
++        return values
++
++    def changed(run, reference, burst):
++        ours, theirs = soft(run, burst), soft(reference, burst)
++        moved = []
++        for word in ours:
++            assert ours[word][0] == theirs[word][0]
++            moved += [(word, i) for i in range(16) if ours[word][1][i] != theirs[word][1][i]]
++        return moved
++
++    # the two codes differ at the lanes next to the window
++    for burst in (first, second):
++        assert len(changed(old, new, burst)) > 8 * (burst["last"] - burst["start"])
++    assert (last, 15) in changed(old, new, first)
++    assert (start, 0) in changed(old, new, second)
++
++    # the only cycle of the window keeps the first burst and gives the second the new code
++    inside = runs[last + 275]
++    assert changed(inside, old, first) == []
++    assert changed(inside, new, second) == []
++
++    # one cycle early reaches lane 15 of the last word, one late misses lane 0 of the start
++    assert changed(runs[last + 274], old, first) == [(last, 15)]
++    assert changed(runs[last + 274], new, second) == []
++    assert changed(runs[start + 267], old, first) == []
++    assert changed(runs[start + 267], new, second) == [(start, 0)]
 +
 +
  def test_tap_update_recurrence():
