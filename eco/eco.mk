@@ -16,7 +16,7 @@ ECO_RUN = mkdir -p $(ECO_DIR)/logs && BUILD_DIR=$(ECO_DIR) RELEASE_DIR=$(BUILD_D
   /usr/bin/time -f '$@: %e s, %M kB' -a -o $(ECO_DIR)/logs/runtime.txt
 
 .PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-final eco-gds eco-views eco-views-release \
-  eco-bench eco-mutants eco-signoff eco-cases-check eco-model-check
+  eco-bench eco-mutants eco-signoff eco-cases-check eco-model-check eco-picture eco-report
 
 define eco_stamp
 	@mkdir -p $(ECO_STAMPS)
@@ -126,3 +126,15 @@ eco-signoff: eco-gds eco-views eco-src
 	  $(ECO_CHECKS) $$check || { echo "FAIL  own check $$check (ECO)"; status=1; }; \
 	done; \
 	exit $$status
+
+# generated: the routed ECO block with its new cells marked, for the README
+eco-picture: $(ECO_DIR)/final.odb
+	$(PYTHON) eco/plot_eco.py $(ECO_DIR)/final.odb $(BUILD_DIR)/final.odb doc/img/eco.svg
+
+# slack at the changed endpoints before and after, and the worst paths through the new cells
+eco-report: $(ECO_DIR)/final.odb
+	BUILD_DIR=$(ECO_DIR) REPORT_DB=$(BUILD_DIR)/final.odb REPORT_SPEF=$(BUILD_DIR)/final.spef REPORT_LABEL=release \
+	  $(OPENROAD) eco/report.tcl > $(ECO_DIR)/logs/report_release.log 2>&1 || { tail -20 $(ECO_DIR)/logs/report_release.log; exit 1; }
+	BUILD_DIR=$(ECO_DIR) REPORT_DB=$(ECO_DIR)/final.odb REPORT_SPEF=$(ECO_DIR)/final.spef REPORT_LABEL=eco \
+	  $(OPENROAD) eco/report.tcl > $(ECO_DIR)/logs/report_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/report_eco.log; exit 1; }
+	grep -h "^eco report" $(ECO_DIR)/logs/report_release.log $(ECO_DIR)/logs/report_eco.log
