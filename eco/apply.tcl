@@ -159,6 +159,9 @@ puts "eco: [llength $new_insts] cells added, [llength $swept] dead cells swept"
 proc free_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 30} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
     if {[$net getBTerms] ne {}} {
       return 1
     }
@@ -173,7 +176,7 @@ proc free_clock {inst} {
     }
     set input {}
     foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         set input $iterm
       }
     }
@@ -232,8 +235,7 @@ foreach flop $eco_flops {
   lappend flop_insts $inst
 }
 
-proc spread_targets {insts rounds} {
-  set targets [dict create]
+proc spread_targets {insts rounds skip {targets {}}} {
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $insts {
       set x 0
@@ -241,7 +243,7 @@ proc spread_targets {insts rounds} {
       set weight 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $skip $net]} continue
         foreach other [$net getITerms] {
           set peer [$other getInst]
           if {$peer eq $inst} continue
@@ -265,8 +267,38 @@ proc spread_targets {insts rounds} {
   return $targets
 }
 
-# flops first, from their loads and the write side, then the logic around them
-set targets [spread_targets [concat $new_insts $flop_insts] 20]
+# Nets that carry only the scale code (the new flops' outputs and what new cells derive from them
+# alone) span every detector stage. They are left out of the targets, so that each lane's soft
+# logic stays by its gap nets and the flops by the write side, and are buffered afterwards.
+set static_nets [dict create]
+foreach inst $flop_insts {
+  dict set static_nets [[$inst findITerm QN] getNet] 1
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst $new_insts {
+    set static 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $static_nets [$iterm getNet]]} {
+        set static 0
+      }
+    }
+    if {!$static} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $static_nets [$iterm getNet]]} {
+        dict set static_nets [$iterm getNet] 1
+        set grown 1
+      }
+    }
+  }
+}
+set targets [spread_targets [concat $new_insts $flop_insts] 20 $static_nets]
+set unplaced [lmap inst [concat $new_insts $flop_insts] {
+  expr {[dict exists $targets [$inst getName]] ? [continue] : $inst}
+}]
+set targets [spread_targets $unplaced 20 {} $targets]
+puts "eco place: [dict size $static_nets] nets carry only the scale code"
 
 set inserted {}
 set used_chains {}
@@ -392,9 +424,14 @@ estimate_parasitics -placement
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach name $eco_nets {
-  unset_dont_touch [get_nets $name]
+  set net [get_nets -quiet $name]
+  if {[llength $net]} {
+    unset_dont_touch $net
+  }
 }
-set cells_before [llength [$block getInsts]]
+foreach inst [concat $new_insts $flop_insts] {
+  unset_dont_touch [get_cells [$inst getName]]
+}
 repair_design
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
@@ -407,14 +444,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco repair: [llength $buffers] buffers on new nets"
 if {[llength $buffers]} {
-  foreach inst [concat $new_insts $flop_insts] {
-    $inst setPlacementStatus LOCKED
-  }
+  # the repair may also have resized new cells, so every new cell is legalized again
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
   detailed_placement
-  foreach inst [concat $locked $new_insts $flop_insts] {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement
@@ -424,6 +459,7 @@ if {[llength $buffers]} {
 # moves of the new cells from their targets
 set moves {}
 foreach inst [concat $new_insts $flop_insts] {
+  if {![dict exists $targets [$inst getName]]} continue
   lassign [dict get $targets [$inst getName]] x y
   lassign [centre $inst] cx cy
   lappend moves [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]

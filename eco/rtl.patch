@@ -9,49 +9,44 @@ diff -ruN a/rtl/acs_stage.sv b/rtl/acs_stage.sv
    input  logic [35:0]  candidates_in,
    input  logic [5:0]   pred_in,
    input  logic [3:0]   select_in,
-@@ -75,17 +76,36 @@
+@@ -75,17 +76,27 @@
    localparam int SOFT_AT = WINDOW_AT + 2 * KEPT;
    localparam int WIDTH = SOFT_AT + 4 * DONE;
  
 -  // |gap| >> 3 from the one's complement of a negative gap
 -  function automatic logic [3:0] soft_magnitude(input logic [8:0] gap);
-+  // |gap| >> (1 + scale) from the one's complement of a negative gap. A negative gap rounds up
-+  // when the bits shifted out are all ones, which gives the shift of the true magnitude.
-+  function automatic logic [3:0] soft_magnitude(input logic [8:0] gap, input logic [1:0] scale);
-     logic [7:0] size;
-+    logic [7:0] shifted;
-     logic       round;
- 
-     size = gap[8] ? ~gap[7:0] : gap[7:0];
+-    logic [7:0] size;
+-    logic       round;
+-
+-    size = gap[8] ? ~gap[7:0] : gap[7:0];
 -    round = gap[8] & (&size[2:0]);
 -    if (size[7] || (round && (&size[6:3])))
-+    case (scale)
-+      2'd0: begin
-+        shifted = {1'b0, size[7:1]};
-+        round = gap[8] & size[0];
-+      end
-+      2'd1: begin
-+        shifted = {2'b0, size[7:2]};
-+        round = gap[8] & (&size[1:0]);
-+      end
-+      2'd2: begin
-+        shifted = {3'b0, size[7:3]};
-+        round = gap[8] & (&size[2:0]);
-+      end
-+      default: begin
-+        shifted = {4'b0, size[7:4]};
-+        round = gap[8] & (&size[3:0]);
-+      end
-+    endcase
++  // |gap| >> (1 + scale) from the one's complement of a negative gap. A negative gap rounds up
++  // when the bits shifted out are all ones, which gives the shift of the true magnitude. Each
++  // shift saturates and rounds on its own and the code selects last: the gap is the latest
++  // signal of the stage and the code is static, so the select adds one gate to the loop's paths.
++  function automatic logic [3:0] saturate(input logic [7:0] shifted, input logic round);
 +    if ((|shifted[7:4]) || (round && (&shifted[3:0])))
        return 4'd15;
      else
 -      return size[6:3] + 4'(round);
 +      return shifted[3:0] + 4'(round);
++  endfunction
++
++  function automatic logic [3:0] soft_magnitude(input logic [8:0] gap, input logic [1:0] scale);
++    logic [7:0]      size;
++    logic [3:0][3:0] by_code;
++
++    size = gap[8] ? ~gap[7:0] : gap[7:0];
++    by_code[0] = saturate({1'b0, size[7:1]}, gap[8] & size[0]);
++    by_code[1] = saturate({2'b0, size[7:2]}, gap[8] & (&size[1:0]));
++    by_code[2] = saturate({3'b0, size[7:3]}, gap[8] & (&size[2:0]));
++    by_code[3] = saturate({4'b0, size[7:4]}, gap[8] & (&size[3:0]));
++    return by_code[scale];
    endfunction
  
    // Steps 0 to 7 lie in the word before ours and steps 24 to 31 in the word after. During this
-@@ -225,9 +245,9 @@
+@@ -225,9 +236,9 @@
    always_comb begin
      soft_last = soft_in;
      if (PRIOR_LIVE)

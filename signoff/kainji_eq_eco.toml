@@ -66,12 +66,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the functional ECO adds the soft-scale cells and flops and removes the dead soft logic; fill gives way to them"
 
-# Goals of the ECO stage, set from the cut cones before it first ran: 878 new gates and 2 flops,
-# the old soft logic of 64 register inputs swept, and about 880 new nets, 438 cut nets with new
-# loads and the scan, clock and orphaned nets around them.
+# Goals of the ECO stage, set from the cut cones before the stage ran on them. The patch with one
+# shared saturation behind the code select cut to 878 gates and 2 flops (goals 950, 600 and 1,600
+# then); placed, it missed setup by 135 ps at the soft registers, and the patch that saturates each
+# shift apart and selects last cuts to 949 gates at 516 proved nets. Added: 949 gates, 2 flops and
+# a few buffers on the code nets. Removed: the old soft logic of 64 register inputs (289 cells in
+# the first placement). Rerouted: about 950 new nets, 516 cut nets with new loads, and the scan,
+# clock and orphaned nets around them.
 [[goal]]
 figure = "cells_added"
-max = 950
+max = 1000
 
 [[goal]]
 figure = "cells_removed"
@@ -79,7 +83,7 @@ max = 600
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 1800
 
 # released views of 1.3 against the ones just built from the ECO database
 [[rebuilt]]
