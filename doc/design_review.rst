@@ -362,9 +362,10 @@ as they stand, against the requirements.
        are 689 flops long and inverted, and 11,012 flops are in chains, so
        a shift test built from the notes would fail two chains.
      - serious
-     - The integration notes give the chains of release 1.3 from the ECO's
-       chain file.
-     - scan shift run and chain check on the ECO database
+     - Open: the integration notes will give the chains of release 1.3
+       from the ECO's chain file once its database is routed (run r16
+       stopped at placement).
+     - scan shift run and chain check on the ECO database, not yet run
    * - E9
      - Nothing told software which release it drives, and ``ID`` is the
        same in both.
@@ -392,8 +393,10 @@ as they stand, against the requirements.
      - note
      - The ECO taps the loop only at nets proved equal to the patched
        netlist's, buffers only new nets, and reports slack at every changed
-       endpoint before and after placement.
-     - ECO run record; ``slack`` of the ECO configuration
+       endpoint after placement. Open: in run r16 the placed change missed
+       setup by 81 ps at the soft registers with the new nets unwired, so
+       the magnitude has to leave the add-compare-select clock.
+     - run r16 (``runs/r16-soft-scale-eco.rst``)
    * - E12
      - The specification's example covered only a write whose execute
        clock advances.

@@ -15,6 +15,15 @@ hold delay cells and routed the whole block again. Figures of the
 outline, pins and grid are r13's and hold for r14 unchanged: its LEF is
 word for word the same.
 
+These notes describe release 1.2. Release 1.3 will add the ``SOFT``
+register at 0x02 (interface document, Registers) as an ECO on the same
+database, keeping the outline, pins, placement and clock tree. Its two new
+flops join two chains of 688 flops, so that four chains will be 689 flops
+long with an inverted ``scan_out`` and 11,012 flops will be in chains.
+Which two chains grow is known only once the ECO is routed (run r16 stopped
+at placement), so the chain table below stays release 1.2's until then,
+and the 1.3 LEF will give ``clk`` as ``USE CLOCK``.
+
 Outline and pins
 ----------------
 

@@ -38,6 +38,9 @@ r13    29659fe  ECO reroute     +12.5     0         +0.6      0         0      8
 r14    7aef93a  detailed route  +12.3     0         +1.0      0         0      83,999      r13's, SPEF per corner
 r14    7aef93a  ECO reroute     +10.3     0         +7.2      0         0      84,026      sign-off, SIGNOFF PASS
 r15    cadcad8  ECO reroute     +10.3     0         +7.2      0         0      84,026      empty folder, SIGNOFF PASS
+r16    6ef02ab  ECO reroute     +10.3     0         +7.2      0         0      84,026      empty folder, SIGNOFF PASS
+r16    a85d78b  ECO placement   -99.8     n/a       n/a       n/a       n/a    84,617      1.3 attempt 1, see notes
+r16    810236f  ECO placement   -81.3     n/a       n/a       n/a       n/a    84,876      1.3 attempt 2, see notes
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -52,3 +55,12 @@ SPEF once with two corners loaded, which read hold at FF about 1.8 ps
 worse than sign-off. Run r15 built commit e5f731e from an empty build
 folder and signed it off at commit cadcad8, which only makes ``make
 signoff`` build the views first (``runs/r15-clean-rebuild.rst``).
+
+Run r16 rebuilt release 1.2 from an empty build folder and signed it off
+again, and took the soft-scale change of release 1.3 through the ECO stage
+to placement twice (``runs/r16-soft-scale-eco.rst``). Its two ECO
+placement rows are the flow's worst setup over the 66 changed endpoints
+at SS, with the released nets on their extracted SPEF and the new nets
+without wires. Attempt 1 ran the scripts of a85d78b with the clock-walk
+fix of 810236f.
+

@@ -70,8 +70,29 @@ plan is about 84,000, because the detector alone is about 42,600 cells
 
 ## Releases
 
+Release 1.3 is in work and not built: it adds the soft-value scale
+register `SOFT` at 0x02 (field `[1:0]`, reset 2, soft magnitude
+`min(15, |D| >> (1 + k))`) as a functional ECO on release 1.2's routed
+database. Its RTL, model, bench and case changes are patches under `eco/`
+(`make eco-src` applies them to a copy under `build/eco/src`), and they
+pass the ECO configuration's lock, design, bench (15 runs, the new
+`soft_scale` case among them) and coverage, with mutants at 90% and 95%.
+The ECO stage does not yet close: in run r16 (`runs/r16-soft-scale-eco.rst`)
+the placed change missed setup by 81 ps at the soft registers of the
+detector (new nets without wires, released nets on their SPEF), because
+the scaled magnitude is formed in the add-compare-select clock, where
+release 1.2 had 35 ps. It was not routed. Note for software: from release
+1.3 on a write to 0x02 changes the soft scale, where release 1.2 ignores
+it, and 0x02 reads 0 on release 1.2 and the code on 1.3.
+
 Release 1.2 is commit c1cec84, built by run r14 from commit 7aef93a, and
-signed off (SIGNOFF PASS). The views under `views/` (LEF, Liberty at SS, TT
+signed off (SIGNOFF PASS). At c1cec84 `make signoff` does not yet build
+the views that sign-off's `rebuilt` check reads (that dependency came in
+commit cadcad8), so that commit reproduces its sign-off only with
+`make views` run before `make signoff`. Run r16 rebuilt release 1.2 from
+an empty build folder at commit 6ef02ab, whose flow is unchanged, and
+`make signoff` gave SIGNOFF PASS with `runs/signoff.csv` unchanged and
+every own check passing. The views under `views/` (LEF, Liberty at SS, TT
 and FF) come from that run's `final.odb`; GDS, netlist, SPEF and SDC are
 built by `make views` and `make gds` and not committed. The integration
 notes (Kainji-EQ integration notes) give the outline, pins, power
@@ -106,7 +127,12 @@ Release 1.0 was commit 90997eb (run r10), not signed off.
 
 ## Status
 
-The block is **signed off** (run r14). Closed: the specification and
+Release 1.2 is **signed off** (runs r14, r15 and r16). Release 1.3 is
+open: its patches and bench pass, and its ECO stage misses setup at
+placement (run r16), so neither its routed database nor the ECO
+configuration's full sign-off (`signoff/kainji_eq_eco.toml`) exists yet.
+
+For release 1.2 the block is signed off (run r14). Closed: the specification and
 interface, the bit-exact reference model, the RTL of every unit at full
 size, the self-checking bench (15 runs including minimum-length resets from
 random start states, all matching the model on RTL and on the synthesized
@@ -140,7 +166,20 @@ report now reads sign-off's slack to 0.1 ps.
 Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
-CI (`.ci/run`, `make -j2 test THREADS=8`) passed in 1,193 s at commit
+CI (`.ci/run`) now runs `make -j4 test THREADS=8`, which adds the ECO
+configuration's lock, design, bench, coverage and mutants and the patched
+copy's model and case checks beside release 1.2's. Measured one by one
+during run r16 (beside other runs, so these are upper bounds): `eco-bench`
+69 s, `eco-mutants` 210 to 309 s, `eco-model-check` 4 s,
+`eco-cases-check` 15 s. They run beside the flow to the repaired
+database, which stays the longest branch. On a clean clone of commit
+83a7993 with an empty HOME, `.ci/run` passed in 2,705 s at the lowest
+priority beside a 12-thread detailed route (its synthesis took 1,211 s
+there, against 489 s in run r15). The flow's ECO stage and both
+configurations' full sign-off run only in `make signoff` and
+`make eco-signoff`, never in CI.
+
+Before the ECO targets, CI (`make -j2 test THREADS=8`) passed in 1,193 s at commit
 e23d86c. `.ci/run` with an empty HOME on a clean clone of commit 53e04cf
 passed in 1,366 s at the lowest priority beside a 12-thread flow run, and
 on a clean clone of commit 0314355 in 1,196 s on an otherwise idle
@@ -162,6 +201,7 @@ machine.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | runs table and run records |
+| `eco/` | release 1.3: patches of the RTL, model, cases and bench, the ECO's design file, and the ECO stage's scripts |
 
 ## Tools
 
@@ -182,6 +222,12 @@ NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make picture` | placement by unit, `doc/img/place.svg` |
 | `make worst-paths` | five worst setup paths at SS and hold paths at FF by unit, from the last sign-off run |
 | `make signoff` | builds GDS and the views, runs the full `signoff run signoff/kainji_eq.toml` and the own checks: scan shift, four-state run, gated-flop and SLVT shares, skew and insertion at each corner, floorplan, fill and decap share on the routed database |
+| `make eco-src` | the patched copy of release 1.3 under `build/eco/src` |
+| `make eco-bench`, `make eco-mutants` | the ECO configuration's lock, design, bench and coverage, and its mutants, on the patched copy |
+| `make eco-cones` | synthesizes the patched RTL with the frozen script and cuts the changed cones at nets proved equal to release 1.2's (`eco/cones.py`) |
+| `make eco-place`, `eco-route`, `eco-final` | the ECO stage on release 1.2's `final.odb`: new cells placed with every other cell locked, new scan flops, guides and detailed route of the changed nets, extraction |
+| `make eco-report`, `make eco-picture` | slack at the changed endpoints before and after, paths through the new cells; the new cells marked on the block |
+| `make eco-signoff` | GDS, views, `signoff run signoff/kainji_eq_eco.toml` and the own checks on the ECO database (not yet reached) |
 
 A stage reruns when the content of its scripts or inputs changes. `.ci/run`
 installs what it needs and calls `make -j2 test THREADS=8`.
