@@ -300,12 +300,12 @@ advance acts as one in the advancing cycle before it.
 
 On the time base, lane 0 of word ``t`` is formed during ``T = t + 267`` and
 lane 15 during ``T = t + 275``. A write therefore leaves a burst whose last
-word is ``t_l`` at the old code when it executes at ``T = t_l + 275`` or later,
-and it gives a burst that starts at word ``S`` the new code when it
+word is ``t_l`` at the old code when it executes at ``T = t_l + 275`` or
+later, and it gives a burst that starts at word ``S`` the new code when it
 executes no later than ``T = S + 266``. A write that executes before the
 first word of a burst reaches the input register covers that burst, but it
 also rescales the words of the previous burst that are still in the delay
-line. With ``S - t_l`` below 9 no write gives both bursts one code each.
+line. With ``S - t_l`` below 9 no write gives each burst a single code.
 
 Tap store, recall and guard
 ---------------------------
