@@ -138,7 +138,17 @@ full sign-off, the 1.3 views and the routed picture.
 CI
 --
 
-``.ci/run`` with an empty HOME on a clean clone of commit 83a7993 (the
-ECO's lock, design, bench, coverage and mutants added to ``make test`` at
-``-j4``) passed in 2,705 s at the lowest priority beside the 12-thread
-detailed route; its synthesis alone took 1,211 s there.
+``.ci/run`` with an empty HOME on clean clones, with the ECO's lock,
+design, bench, coverage and mutants added to ``make test`` at ``-j4``:
+
+=======  =========  ==================================  ==========  ================
+Commit   Threads    Machine                             Total       Synthesis, place
+=======  =========  ==================================  ==========  ================
+83a7993  8          beside the 12-thread detailed route  2,705 s     1,211 s, n/a
+810236f  8          otherwise idle                       1,579 s     664 s, 693 s
+8b9fc19  12         otherwise idle                       1,498 s     658 s, 614 s
+=======  =========  ==================================  ==========  ================
+
+All three passed. The flow branch binds, and its synthesis ran 170 s
+slower beside the benches than alone, so CI stays about five minutes over
+its 20-minute aim.

@@ -166,18 +166,19 @@ report now reads sign-off's slack to 0.1 ps.
 Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
-CI (`.ci/run`) now runs `make -j4 test THREADS=8`, which adds the ECO
+CI (`.ci/run`) runs `make -j4 test THREADS=12`, which adds the ECO
 configuration's lock, design, bench, coverage and mutants and the patched
-copy's model and case checks beside release 1.2's. Measured one by one
-during run r16 (beside other runs, so these are upper bounds): `eco-bench`
-69 s, `eco-mutants` 210 to 309 s, `eco-model-check` 4 s,
-`eco-cases-check` 15 s. They run beside the flow to the repaired
-database, which stays the longest branch. On a clean clone of commit
-83a7993 with an empty HOME, `.ci/run` passed in 2,705 s at the lowest
-priority beside a 12-thread detailed route (its synthesis took 1,211 s
-there, against 489 s in run r15). The flow's ECO stage and both
-configurations' full sign-off run only in `make signoff` and
-`make eco-signoff`, never in CI.
+copy's model and case checks beside release 1.2's. On a clean clone of
+commit 8b9fc19 with an empty HOME, on an otherwise idle machine, it passed
+in 1,498 s (run r16). The flow to the repaired database binds: synthesis
+658 s, placement 614 s, repair 52 s, then the early sign-off and the
+floorplan check. Every bench target ends during synthesis (the mutants of
+either configuration in about 230 s, bench and coverage in under 110 s),
+but synthesis took 658 s beside them against 489 s alone (run r15), so CI
+is about five minutes over its 20-minute aim. At `THREADS=8` (commit
+810236f) it took 1,579 s. The flow's ECO stage and both configurations'
+full sign-off run only in `make signoff` and `make eco-signoff`, never in
+CI.
 
 Before the ECO targets, CI (`make -j2 test THREADS=8`) passed in 1,193 s at commit
 e23d86c. `.ci/run` with an empty HOME on a clean clone of commit 53e04cf
