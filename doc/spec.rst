@@ -30,7 +30,7 @@ tap update         ``tap_update``    accumulative parallel counter and accumulat
                                      adapted coefficient (trainer and main FFE)
 detector           ``mlse``          2-state reduced-state Viterbi detector, soft values
 output             ``dec_output``    output register and burst flags
-wrappers           ``tap_store_ram``, ``delay_ram``, ``clock_gate``, ``reset_sync``
+wrappers           four modules      ``tap_store_ram``, ``delay_ram``, ``clock_gate``, ``reset_sync``
 =================  ================  ==============================================================
 
 Advancing cycles and frames

@@ -52,13 +52,12 @@ and put each code flop into a chain of 688 (chain 8 after position 521,
 chain 9 after position 107). Slack at the changed endpoints, at SS, with
 the released nets on their extracted SPEF:
 
-============================================================  ===========  =================  ===============
-Endpoint (soft register input)                                 Release 1.2  ECO, new nets      ECO, every net
-                                                                            without wires      estimated
-============================================================  ===========  =================  ===============
-``u_mlse.g_stage[11]...g_slice[6].register[1][56]``            +60.2        -99.8              -521.7
-worst of the 66 changed endpoints                              +35.2        -99.8              -521.7
-============================================================  ===========  =================  ===============
+=================================  ===========  =====================  ==================
+Endpoint (soft register input)     Release 1.2  ECO, new nets unwired  ECO, all estimated
+=================================  ===========  =====================  ==================
+``g_stage[11]...register[1][56]``  +60.2        -99.8                  -521.7
+worst of the 66 changed endpoints  +35.2        -99.8                  -521.7
+=================================  ===========  =====================  ==================
 
 The path reaches the last gap inverter of stage 11 (``_116424_``) and then
 passes eight new gates (XNOR2, AO22, AOI221, OR5, OR2, NOR2, AOI21, NAND2)
@@ -88,15 +87,14 @@ to the register file, and buffered the new nets with 39 cells. Against the
 release it added 1,919 instances and removed 1,384 (fill included), and
 1,605 nets changed.
 
-=================================================  ===========  =================  ===============
-Reading at SS                                       Release 1.2  ECO, new nets      ECO, every net
-                                                                 without wires      estimated
-=================================================  ===========  =================  ===============
-worst of the 66 changed endpoints                   +35.2        -81.3              -146.5
-``g_stage[7]...register[1][52]``                    +40.7        -81.3
-``g_stage[6]...register[1][50]``                    +39.9        -74.0              -146.5
-worst hold (with the new flops and scan inputs)     +43.5        +6.3               +12.0
-=================================================  ===========  =================  ===============
+==============================================  ===========  =====================  ==================
+Reading at SS                                   Release 1.2  ECO, new nets unwired  ECO, all estimated
+==============================================  ===========  =====================  ==================
+worst of the 66 changed endpoints               +35.2        -81.3                  -146.5
+``g_stage[7]...register[1][52]``                +40.7        -81.3                  not read
+``g_stage[6]...register[1][50]``                +39.9        -74.0                  -146.5
+worst hold, new flops and scan inputs included  +43.5        +6.3                   +12.0
+==============================================  ===========  =====================  ==================
 
 The release column holds the changed endpoints only. The worst hold after
 the edit is at the scan input of the flop that follows a new flop
@@ -141,13 +139,13 @@ CI
 ``.ci/run`` with an empty HOME on clean clones, with the ECO's lock,
 design, bench, coverage and mutants added to ``make test`` at ``-j4``:
 
-=======  =========  ==================================  ==========  ================
-Commit   Threads    Machine                             Total       Synthesis, place
-=======  =========  ==================================  ==========  ================
-83a7993  8          beside the 12-thread detailed route  2,705 s     1,211 s, n/a
-810236f  8          otherwise idle                       1,579 s     664 s, 693 s
-8b9fc19  12         otherwise idle                       1,498 s     658 s, 614 s
-=======  =========  ==================================  ==========  ================
+=======  =======  ===================================  =======  ====================
+Commit   Threads  Machine                              Total    Synthesis, placement
+=======  =======  ===================================  =======  ====================
+83a7993  8        beside the 12-thread detailed route  2,705 s  1,211 s, not read
+810236f  8        otherwise idle                       1,579 s  664 s, 693 s
+8b9fc19  12       otherwise idle                       1,498 s  658 s, 614 s
+=======  =======  ===================================  =======  ====================
 
 All three passed. The flow branch binds, and its synthesis ran 170 s
 slower beside the benches than alone, so CI stays about five minutes over
