@@ -71,18 +71,20 @@ $(ECO_DIR)/eco_guided.odb: $(ECO_STAMPS)/place.sum $(ECO_DIR)/cones/edits.tcl $(
 
 # detailed route of the changed nets
 eco-route: $(ECO_DIR)/eco_routed.odb
-# An attempt that stops at a pin without access point (exit 3) names its net, and the next
-# attempt unwires it as well. Every attempt keeps its log.
+# An attempt that stops at pins without access point names them in its log, and the next
+# attempt unwires their nets as well. Every attempt keeps its log.
 ECO_ROUTE_ATTEMPTS ?= 4
+ECO_PINS = $(ECO_DIR)/reports/eco_unheld_pins.txt
 $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route.tcl
-	rm -f $(ECO_DIR)/reports/eco_unheld_nets.txt $@
+	rm -f $(ECO_PINS) $@
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  echo "eco route: attempt $$attempt"; \
-	  status=0; \
-	  $(ECO_RUN) $(OPENROAD) eco/route.tcl > $(ECO_DIR)/logs/route_$$attempt.log 2>&1 || status=$$?; \
-	  grep "^eco route" $(ECO_DIR)/logs/route_$$attempt.log; \
-	  [ $$status -eq 0 ] && exit 0; \
-	  [ $$status -eq 3 ] || { tail -20 $(ECO_DIR)/logs/route_$$attempt.log; exit 1; }; \
+	  log=$(ECO_DIR)/logs/route_$$attempt.log; \
+	  $(ECO_RUN) $(OPENROAD) eco/route.tcl > $$log 2>&1 && { grep "^eco route" $$log | tail -1; exit 0; }; \
+	  sed -n 's/.*Pin \(.*\) does not have access point.*/\1/p' $$log | sort -u > $(ECO_PINS).new; \
+	  if [ ! -s $(ECO_PINS).new ]; then tail -20 $$log; rm -f $(ECO_PINS).new; exit 1; fi; \
+	  echo "eco route: no access point at $$(wc -l < $(ECO_PINS).new) pins"; \
+	  cat $(ECO_PINS).new >> $(ECO_PINS); rm $(ECO_PINS).new; \
 	done; \
 	echo "eco route: still no access after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
