@@ -226,7 +226,7 @@ NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make eco-src` | the patched copy of release 1.3 under `build/eco/src` |
 | `make eco-bench`, `make eco-mutants` | the ECO configuration's lock, design, bench and coverage, and its mutants, on the patched copy |
 | `make eco-cones` | synthesizes the patched RTL with the frozen script and cuts the changed cones at nets proved equal to release 1.2's (`eco/cones.py`) |
-| `make eco-place`, `eco-route`, `eco-final` | the ECO stage on release 1.2's `final.odb`: new cells placed with every other cell locked, new scan flops, guides and detailed route of the changed nets, extraction |
+| `make eco-place`, `eco-route`, `eco-final` | the ECO stage on release 1.2's `final.odb`: new cells placed with every other cell locked, new scan flops, guides and detailed route of the changed nets, extraction (run r16 reached placement only; the route and final steps have not run) |
 | `make eco-report`, `make eco-picture` | slack at the changed endpoints before and after, paths through the new cells; the new cells marked on the block |
 | `make eco-signoff` | GDS, views, `signoff run signoff/kainji_eq_eco.toml` and the own checks on the ECO database (not yet reached) |
 
