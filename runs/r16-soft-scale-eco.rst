@@ -145,8 +145,10 @@ Commit   Threads  Machine                              Total    Synthesis, place
 83a7993  8        beside the 12-thread detailed route  2,705 s  1,211 s, not read
 810236f  8        otherwise idle                       1,579 s  664 s, 693 s
 8b9fc19  12       otherwise idle                       1,498 s  658 s, 614 s
+c4f1ae0  12       otherwise idle                       1,277 s  557 s, 516 s
 =======  =======  ===================================  =======  ====================
 
-All three passed. The flow branch binds, and its synthesis ran 170 s
-slower beside the benches than alone, so CI stays about five minutes over
+All four passed. The flow branch binds. Its synthesis and placement
+times vary from run to run on the same inputs (557 to 664 s and 516 to
+614 s at 12 threads), so CI lands between about 21 and 25 minutes, over
 its 20-minute aim.

@@ -168,14 +168,16 @@ records.
 
 CI (`.ci/run`) runs `make -j4 test THREADS=12`, which adds the ECO
 configuration's lock, design, bench, coverage and mutants and the patched
-copy's model and case checks beside release 1.2's. On a clean clone of
-commit 8b9fc19 with an empty HOME, on an otherwise idle machine, it passed
-in 1,498 s (run r16). The flow to the repaired database binds: synthesis
+copy's model and case checks beside release 1.2's. On clean clones with
+an empty HOME, on an otherwise idle machine, it passed in 1,498 s at
+commit 8b9fc19 and in 1,277 s at commit c4f1ae0, whose tests are the same
+(run r16). The flow to the repaired database binds: synthesis
 658 s, placement 614 s, repair 52 s, then the early sign-off and the
 floorplan check. Every bench target ends during synthesis (the mutants of
 either configuration in about 230 s, bench and coverage in under 110 s),
-but synthesis took 658 s beside them against 489 s alone (run r15), so CI
-is about five minutes over its 20-minute aim. At `THREADS=8` (commit
+but in the first of those runs synthesis took 658 s beside them against
+489 s alone (run r15), so CI can run up to five minutes over its 20-minute
+aim. At `THREADS=8` (commit
 810236f) it took 1,579 s. The flow's ECO stage and both configurations'
 full sign-off run only in `make signoff` and `make eco-signoff`, never in
 CI.
