@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/kainji_eq.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test model-check cases cases-check unit prove-check bench mutants early layout-check power-sources picture worst-paths clean signoff
+.PHONY: all test model-check cases cases-check unit prove-check corner-check bench mutants early layout-check power-sources picture worst-paths clean signoff
 
 all: repair
 
@@ -28,7 +28,7 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x README.md -x prove_cone tests/cases $(BUILD)/cases
+	diff -r -q -x README.md -x prove_cone -x corner_check tests/cases $(BUILD)/cases
 
 # unit benches
 unit:
@@ -37,6 +37,9 @@ unit:
 # self-test of the ECO's own cone proof on small hand-written netlists
 prove-check:
 	sh tests/prove_cone/run.sh $(BUILD)/prove-check
+
+corner-check:
+	sh tests/corner_check/run.sh $(BUILD)/corner-check
 
 # sign-off groups
 bench:
@@ -65,7 +68,7 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	exit $$status
 
 # the command that CI runs, with the ECO's patched copy checked beside the release
-test: model-check cases-check unit prove-check four-state bench mutants early layout-check \
+test: model-check cases-check unit prove-check corner-check four-state bench mutants early layout-check \
   eco-model-check eco-cases-check eco-bench eco-mutants
 
 clean:

@@ -44,7 +44,7 @@ eco-model-check: eco-src
 eco-cases-check: eco-src
 	rm -rf $(ECO_BUILD)/cases
 	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --out $(abspath $(ECO_BUILD))/cases
-	diff -r -q -x README.md -x prove_cone $(ECO_SRC)/tests/cases $(ECO_BUILD)/cases
+	diff -r -q -x README.md -x prove_cone -x corner_check $(ECO_SRC)/tests/cases $(ECO_BUILD)/cases
 
 # patched netlist, from the frozen synthesis script
 eco-synth: $(ECO_DIR)/synth.v
@@ -74,7 +74,8 @@ $(ECO_DIR)/eco_guided.odb: $(ECO_STAMPS)/place.sum $(ECO_DIR)/cones/edits.tcl $(
 # detailed route
 # ECO_ROUTE=held (the default) routes only the changed nets, in a scratch database in which every
 # other signal net is held as special wiring (eco/route_held.py). A round whose markers name held
-# nets releases them and asks for the next round (exit code 3), up to ECO_ROUTE_ROUNDS.
+# nets, or whose held corners clash with routed wires (eco/corner_check.py), releases them and
+# asks for the next round (exit code 3), up to ECO_ROUTE_ROUNDS.
 # ECO_ROUTE=tcl runs eco/route.tcl on the database itself: there ECO_ROUTE_ALL=1 routes every signal net again from its guides, and
 # with 0 only the changed nets are routed, an attempt that stops at pins without access point names
 # them in its log, and the next attempt unwires their nets as well. Every attempt keeps its log.
@@ -83,11 +84,11 @@ ECO_ROUTE ?= held
 ECO_ROUTE_ALL ?= 1
 ECO_ROUTE_ATTEMPTS ?= 4
 ECO_PINS = $(ECO_DIR)/reports/eco_unheld_pins.txt
-ECO_ROUTE_ROUNDS ?= 4
+ECO_ROUTE_ROUNDS ?= 6
 ifeq ($(ECO_ROUTE),held)
 # ECO_ROUTE_FIRST_ROUND=N resumes at round N with the released nets that round N-1 wrote.
 ECO_ROUTE_FIRST_ROUND ?= 1
-$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route_held.py
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route_held.py eco/corner_check.py
 	rm -f $@
 	@if [ $(ECO_ROUTE_FIRST_ROUND) -eq 1 ]; then rm -f $(ECO_DIR)/reports/eco_released_nets.txt; \
 	elif [ ! -s $(ECO_DIR)/reports/eco_released_nets.txt ]; then echo "eco route: no released nets to resume from"; exit 1; fi

@@ -12,9 +12,11 @@
 #      changed nets get their guides from eco_guided.odb.
 #   3. The router routes the changed nets with the route stage's settings.
 #   4. A held net that the router's markers name (mostly a released M2 wire over a new cell's
-#      pin) is released: the round ends with exit code 3, the make target runs the next round,
-#      and there the net loses its wiring and gets guides along its old route. Each round starts
-#      again from eco_guided.odb, so no round inherits another's wires.
+#      pin), or whose corner breaks the corner-spacing rule against a routed wire (a rule that
+#      the router does not hold against special wiring: eco/corner_check.py), is released: the
+#      round ends with exit code 3, the make target runs the next round, and there the net loses
+#      its wiring and gets guides along its old route. Each round starts again from
+#      eco_guided.odb, so no round inherits another's wires.
 #   5. When no marker names a held net, or after the last round, the wiring of every routed net is
 #      copied into eco_guided.odb, which is written as eco_routed.odb.
 import bisect
@@ -25,6 +27,9 @@ import time
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import corner_check  # noqa: E402
 
 build_dir = os.environ['BUILD_DIR']
 release_dir = os.environ['RELEASE_DIR']
@@ -357,6 +362,16 @@ if os.environ.get('ECO_ROUTE_PROBE'):
 
 held = shapes = patch_count = 0
 released_guides = 0
+tech_lef = os.path.join(platform, 'lef', 'asap7_tech_1x_201209.lef')
+corner_rules = corner_check.corner_rules(tech_lef)
+held_index = corner_check.ShapeIndex()
+
+
+def hold_shape(layer, x1, y1, x2, y2, name):
+    if layer.getType() == 'ROUTING' and layer.getName() in corner_rules:
+        held_index.add(layer.getName(), x1, y1, x2, y2, name)
+
+
 for net in scratch.getNets():
     if not signal(net) or net.getWire() is None:
         continue
@@ -381,12 +396,17 @@ for net in scratch.getNets():
                         boxes.add((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
                 else:
                     odb.dbSBox.create(swire, via, x, y, 'NONE')
+                    for box in via.getBoxes():
+                        hold_shape(box.getTechLayer(), box.xMin() + x, box.yMin() + y,
+                                   box.xMax() + x, box.yMax() + y, net.getName())
             elif release_net:
                 box = gcell_box(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
                 boxes.add((shape.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             else:
                 odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), 'NONE')
+                hold_shape(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
+                           net.getName())
             shapes += 1
     for layer, x1, y1, x2, y2 in patches(wire):
         if release_net:
@@ -394,6 +414,7 @@ for net in scratch.getNets():
             boxes.add((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         else:
             odb.dbSBox.create(swire, layer, x1, y1, x2, y2, 'NONE')
+            hold_shape(layer, x1, y1, x2, y2, net.getName())
         patch_count += 1
     odb.dbWire.destroy(wire)
     if release_net:
@@ -444,6 +465,25 @@ for kind, sources in markers:
                     and net.getName() not in routed_names:
                 blocking.add(net.getName())
 say(f'{len(markers)} markers, {len(blocking)} held nets named in them')
+
+# 4b. corner spacing between the routed wires and the held ones
+routed_index = corner_check.ShapeIndex()
+for name in routed_names:
+    net = scratch.findNet(name)
+    if net.getWire() is None:
+        continue
+    for layer, x1, y1, x2, y2 in held_shapes(net):
+        if layer.getType() == 'ROUTING' and layer.getName() in corner_rules:
+            routed_index.add(layer.getName(), x1, y1, x2, y2, name)
+corners = corner_check.clashes(routed_index, held_index, corner_rules, scratch.getDbUnitsPerMicron())
+cornered = set(held_net for _, _, held_net, _, _ in corners) - routed_names
+with open(os.path.join(report_dir, f'eco_corners_round{round_number}.txt'), 'w') as file:
+    unit = scratch.getDbUnitsPerMicron()
+    file.write(''.join(f'{layer} {routed_net} {held_net} {x / unit:.3f} {y / unit:.3f}\n'
+                       for layer, routed_net, held_net, x, y in corners))
+say(f'{len(corners)} corner clashes between {routed_index.count} routed and {held_index.count} held '
+    f'shapes, {len(cornered)} held nets in them ({len(cornered - blocking)} not named by markers)')
+blocking |= cornered
 if blocking and round_number < last_round:
     with open(released_file, 'w') as file:
         file.write(''.join(f'{name}\n' for name in sorted(released | blocking)))
@@ -468,4 +508,4 @@ with open(os.path.join(report_dir, 'eco_routed_nets.txt'), 'w') as file:
     file.write(''.join(f'{name}\n' for name in sorted(routed_names)))
 say(f'{len(routed_names)} routed nets copied into eco_routed.odb ({len(open_nets)} changed, '
     f'{len(released)} released), {len(restored)} with the release wiring, {held} held, '
-    f'{len(markers)} markers left')
+    f'{len(markers)} markers and {len(corners)} corner clashes left')
