@@ -73,9 +73,9 @@ $(ECO_DIR)/eco_guided.odb: $(ECO_STAMPS)/place.sum $(ECO_DIR)/cones/edits.tcl $(
 
 # detailed route
 # ECO_ROUTE=held (the default) routes only the changed nets, in a scratch database in which every
-# other signal net is held as special wiring (eco/route_held.py). A round whose markers name held
-# nets, or whose held corners clash with routed wires (eco/corner_check.py), releases them and
-# asks for the next round (exit code 3), up to ECO_ROUTE_ROUNDS.
+# other signal net is held as special wiring (eco/route_held.py). A round whose markers name
+# nets, or whose held corners clash with routed wires (eco/corner_check.py), asks for the next
+# round (exit code 3), up to ECO_ROUTE_ROUNDS, which routes only those nets again and holds the rest.
 # ECO_ROUTE=tcl runs eco/route.tcl on the database itself: there ECO_ROUTE_ALL=1 routes every signal net again from its guides, and
 # with 0 only the changed nets are routed, an attempt that stops at pins without access point names
 # them in its log, and the next attempt unwires their nets as well. Every attempt keeps its log.
@@ -84,14 +84,17 @@ ECO_ROUTE ?= held
 ECO_ROUTE_ALL ?= 1
 ECO_ROUTE_ATTEMPTS ?= 4
 ECO_PINS = $(ECO_DIR)/reports/eco_unheld_pins.txt
-ECO_ROUTE_ROUNDS ?= 6
+ECO_ROUTE_ROUNDS ?= 10
 ifeq ($(ECO_ROUTE),held)
-# ECO_ROUTE_FIRST_ROUND=N resumes at round N with the released nets that round N-1 wrote.
+# ECO_ROUTE_FIRST_ROUND=N resumes at round N from the database and the net list that round N-1 wrote.
 ECO_ROUTE_FIRST_ROUND ?= 1
 $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route_held.py eco/corner_check.py
 	rm -f $@
-	@if [ $(ECO_ROUTE_FIRST_ROUND) -eq 1 ]; then rm -f $(ECO_DIR)/reports/eco_released_nets.txt; \
-	elif [ ! -s $(ECO_DIR)/reports/eco_released_nets.txt ]; then echo "eco route: no released nets to resume from"; exit 1; fi
+	@if [ $(ECO_ROUTE_FIRST_ROUND) -eq 1 ]; then \
+	  rm -f $(ECO_DIR)/reports/eco_released_nets.txt $(ECO_DIR)/reports/eco_reroute_round*.txt $(ECO_DIR)/held/round*.odb; \
+	elif [ ! -s $(ECO_DIR)/reports/eco_reroute_round$(ECO_ROUTE_FIRST_ROUND).txt ] \
+	    || [ ! -s $(ECO_DIR)/held/round$$(($(ECO_ROUTE_FIRST_ROUND) - 1)).odb ]; then \
+	  echo "eco route: nothing to resume round $(ECO_ROUTE_FIRST_ROUND) from"; exit 1; fi
 	@for round in $$(seq $(ECO_ROUTE_FIRST_ROUND) $(ECO_ROUTE_ROUNDS)); do \
 	  log=$(ECO_DIR)/logs/route_held_$$round.log; \
 	  export ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); \

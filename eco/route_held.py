@@ -9,16 +9,26 @@
 #      pins, only the implant differs) get the release's wiring back from its final.odb.
 #   2. The block is written as DEF and read into a scratch database with the kit's LEFs, where
 #      every wired signal net becomes a special net whose shapes are special wires, and the
-#      changed nets get their guides from eco_guided.odb.
+#      changed nets get their guides from eco_guided.odb. In round 1, held nets with metal
+#      within a pitch of a new cell's metal are routed too (clashing_nets).
 #   3. The router routes the changed nets with the route stage's settings.
-#   4. A held net that the router's markers name (mostly a released M2 wire over a new cell's
-#      pin), or whose corner breaks the corner-spacing rule against a routed wire (a rule that
-#      the router does not hold against special wiring: eco/corner_check.py), is released: the
-#      round ends with exit code 3, the make target runs the next round, and there the net loses
-#      its wiring and gets guides along its old route. Each round starts again from
-#      eco_guided.odb, so no round inherits another's wires.
-#   5. When no marker names a held net, or after the last round, the wiring of every routed net is
-#      copied into eco_guided.odb, which is written as eco_routed.odb.
+#   4. The wiring of every routed net is copied into the target, which is written as
+#      held/roundN.odb.
+#   5. A net that the router's markers name (mostly a held M2 wire over a new cell's pin), or a
+#      held net whose metal breaks the corner-spacing rule against a routed wire (a rule that the
+#      router does not hold against special wiring: eco/corner_check.py), is routed again in the
+#      next round, together with the routed net of that clash, so that the router sees both as
+#      its own wires: the round ends with exit code 3, the make target runs the next round, and
+#      there only these nets lose their wiring and get guides along their present route, while
+#      every other net, those routed in earlier rounds too, is held. When no marker or corner
+#      names a net, or after the last round, the round's database becomes eco_routed.odb.
+#
+# Run r19 first ran every round from eco_guided.odb with all released nets routed again: each
+# round's new wires made as many corner clashes with other held nets as the round before
+# (882 in round 1, 660 in round 2), so that scheme did not converge; routing only the nets named
+# by the previous round shrinks the set from round to round. With only the held net of a clash
+# routed again, more than half of round 4's nets had been routed in round 2 and clashed with
+# wires of round 3, which the router could not see: a clash's two nets now go together.
 import bisect
 import os
 import re
@@ -38,10 +48,25 @@ work = os.path.join(build_dir, 'held')
 threads = int(os.environ['THREADS'])
 round_number = int(os.environ['ECO_ROUTE_ROUND'])
 last_round = int(os.environ['ECO_ROUTE_ROUNDS'])
+# held nets released in any round so far (their wiring is new), and this round's nets to route again
 released_file = os.path.join(report_dir, 'eco_released_nets.txt')
+changed_file = os.path.join(report_dir, 'eco_changed_nets.txt')
+restored_file = os.path.join(report_dir, 'eco_restored_nets.txt')
+
+
+def reroute_file(number):
+    return os.path.join(report_dir, f'eco_reroute_round{number}.txt')
+
+
+def round_db(number):
+    return os.path.join(work, f'round{number}.odb')
+
+
 released = set()
+reroute = set()
 if round_number > 1:
     released = set(open(released_file).read().split())
+    reroute = set(open(reroute_file(round_number)).read().split())
 platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'asap7')
 os.makedirs(work, exist_ok=True)
 start = time.time()
@@ -187,9 +212,11 @@ def copy_wire(src_net, dst_block):
         raise RuntimeError(f'net {src_net.getName()}: the copied wire differs from its source')
 
 
-# 1. the target, and the release's wiring of nets whose cells only changed flavour
+# 1. the target (the placement stage's database in round 1, the last round's after it), and in
+#    round 1 the release's wiring of nets whose cells only changed flavour
 target_db = odb.dbDatabase.create()
-odb.read_db(target_db, os.path.join(build_dir, 'eco_guided.odb'))
+odb.read_db(target_db, os.path.join(build_dir, 'eco_guided.odb') if round_number == 1
+            else round_db(round_number - 1))
 target = target_db.getChip().getBlock()
 release_db = odb.dbDatabase.create()
 odb.read_db(release_db, os.path.join(release_dir, 'final.odb'))
@@ -214,23 +241,33 @@ def same_pins(net, old):
 
 restored = []
 open_nets = []
-for net in target.getNets():
-    if not signal(net) or net.getWire() is not None:
-        continue
-    old = release.findNet(net.getName())
-    name = net.getName().replace('\\', '')
-    if name not in touched and old is not None and old.getWire() is not None and same_pins(net, old):
-        copy_wire(old, target)
-        restored.append(net.getName())
-    elif len(list(net.getGuides())):
-        open_nets.append(net.getName())
-missing = [name for name in released if target.findNet(name) is None or target.findNet(name).getWire() is None]
+if round_number == 1:
+    for net in target.getNets():
+        if not signal(net) or net.getWire() is not None:
+            continue
+        old = release.findNet(net.getName())
+        name = net.getName().replace('\\', '')
+        if name not in touched and old is not None and old.getWire() is not None and same_pins(net, old):
+            copy_wire(old, target)
+            restored.append(net.getName())
+        elif len(list(net.getGuides())):
+            open_nets.append(net.getName())
+    say(f'{len(restored)} nets given back the release wiring (their cells changed flavour only)')
+    with open(restored_file, 'w') as file:
+        file.write(''.join(f'{name}\n' for name in sorted(restored)))
+    with open(changed_file, 'w') as file:
+        file.write(''.join(f'{name}\n' for name in sorted(open_nets)))
+else:
+    restored = open(restored_file).read().split()
+    unwired = [net.getName() for net in target.getNets() if signal(net) and net.getWire() is None
+               and len(list(net.getGuides()))]
+    if unwired:
+        raise RuntimeError(f'{len(unwired)} nets of round {round_number - 1} have no wiring, such as {unwired[:5]}')
+changed = set(open(changed_file).read().split())
+missing = [name for name in reroute if target.findNet(name) is None or target.findNet(name).getWire() is None]
 if missing:
-    raise RuntimeError(f'released nets without wiring in the target: {missing[:5]}')
-say(f'{len(restored)} nets given back the release wiring (their cells changed flavour only)')
-say(f'{len(open_nets)} changed nets and {len(released)} released nets to route')
-with open(os.path.join(report_dir, 'eco_restored_nets.txt'), 'w') as file:
-    file.write(''.join(f'{name}\n' for name in sorted(restored)))
+    raise RuntimeError(f'nets to route again without wiring in the target: {missing[:5]}')
+say(f'{len(open_nets)} changed nets and {len(reroute)} nets of earlier rounds to route')
 def_path = os.path.join(work, 'guided.def')
 odb.write_def(target, def_path)
 
@@ -350,12 +387,15 @@ def clashing_nets(block):
     return clashing, new_cells
 
 
-clashing, new_cells = clashing_nets(scratch)
-say(f'{len(clashing)} held nets have metal within a pitch of the metal of {new_cells} new or changed '
-    f'cells, and are released')
-with open(os.path.join(report_dir, 'eco_clashing_nets.txt'), 'w') as file:
-    file.write(''.join(f'{name}\n' for name in sorted(clashing)))
-released |= clashing
+if round_number == 1:
+    clashing, new_cells = clashing_nets(scratch)
+    say(f'{len(clashing)} held nets have metal within a pitch of the metal of {new_cells} new or changed '
+        f'cells, and are released')
+    with open(os.path.join(report_dir, 'eco_clashing_nets.txt'), 'w') as file:
+        file.write(''.join(f'{name}\n' for name in sorted(clashing)))
+    reroute = clashing
+# the nets of this round that have wiring now and lose it: guides along their present route
+released |= reroute - changed
 if os.environ.get('ECO_ROUTE_PROBE'):
     # a dry run that stops before the router, for reading the counts above
     sys.exit(0)
@@ -376,7 +416,7 @@ for net in scratch.getNets():
     if not signal(net) or net.getWire() is None:
         continue
     wire = net.getWire()
-    release_net = net.getName() in released
+    release_net = net.getName() in reroute
     if not release_net:
         swire = odb.dbSWire.create(net, 'ROUTED')
     paths = odb.dbWirePathItr()
@@ -426,7 +466,7 @@ for net in scratch.getNets():
         continue
     net.setSpecial()
     held += 1
-say(f'{len(released)} released nets unwired, with {released_guides} guides along their old routes')
+say(f'{len(reroute)} nets unwired, with {released_guides} guides along their present routes')
 say(f'{held} nets held as special wiring, {shapes} shapes and {patch_count} patches')
 
 guides = 0
@@ -450,21 +490,21 @@ design.evalTclString(f'detailed_route -output_drc {drc_file} -drc_report_iter_st
                      '-droute_end_iter 10 -verbose 1')
 say('detailed route done')
 
-# 4. markers that name a held net
+# 4. markers: the signal nets that they name are routed again in the next round
 markers = re.findall(r'violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n', open(drc_file).read())
-routed_names = set(open_nets) | released
-blocking = set()
+routed_names = set(open_nets) | reroute
+named = set()
 for kind, sources in markers:
     for source in sources.split():
         if source.startswith('net:'):
             net = scratch.findNet(source[4:])
             if net is None:
                 raise RuntimeError(f'marker source {source} is not a net of the scratch database')
-            # a held signal net; a marker on a supply net stays for the router's later rounds
-            if net.isSpecial() and net.getSigType() not in ('POWER', 'GROUND') \
-                    and net.getName() not in routed_names:
-                blocking.add(net.getName())
-say(f'{len(markers)} markers, {len(blocking)} held nets named in them')
+            # a marker on a supply net stays for the router's later passes
+            if net.getSigType() not in ('POWER', 'GROUND'):
+                named.add(net.getName())
+say(f'{len(markers)} markers, {len(named - routed_names)} held and {len(named & routed_names)} routed '
+    f'signal nets named in them')
 
 # 4b. corner spacing between the routed wires and the held ones
 routed_index = corner_check.ShapeIndex()
@@ -482,13 +522,9 @@ with open(os.path.join(report_dir, f'eco_corners_round{round_number}.txt'), 'w')
     file.write(''.join(f'{layer} {routed_net} {held_net} {x / unit:.3f} {y / unit:.3f}\n'
                        for layer, routed_net, held_net, x, y in corners))
 say(f'{len(corners)} corner clashes between {routed_index.count} routed and {held_index.count} held '
-    f'shapes, {len(cornered)} held nets in them ({len(cornered - blocking)} not named by markers)')
-blocking |= cornered
-if blocking and round_number < last_round:
-    with open(released_file, 'w') as file:
-        file.write(''.join(f'{name}\n' for name in sorted(released | blocking)))
-    say(f'{len(blocking)} more nets released for round {round_number + 1}')
-    sys.exit(3)
+    f'shapes, {len(cornered)} held nets in them ({len(cornered - named)} not named by markers)')
+cornering = set(routed_net for _, routed_net, _, _, _ in corners)
+next_round = named | cornered | cornering
 
 # 5. the new wiring into the target
 unrouted = []
@@ -503,9 +539,20 @@ for name in sorted(routed_names):
     copy_wire(net, target)
 if unrouted:
     raise RuntimeError(f'{len(unrouted)} nets left without wires, such as {unrouted[:5]}')
-odb.write_db(target_db, os.path.join(build_dir, 'eco_routed.odb'))
+odb.write_db(target_db, round_db(round_number))
+with open(released_file, 'w') as file:
+    file.write(''.join(f'{name}\n' for name in sorted(released)))
+say(f'{len(routed_names)} nets routed in this round, copied into {round_db(round_number)}')
+if next_round and round_number < last_round:
+    with open(reroute_file(round_number + 1), 'w') as file:
+        file.write(''.join(f'{name}\n' for name in sorted(next_round)))
+    say(f'{len(next_round)} nets to route again in round {round_number + 1}')
+    sys.exit(3)
+
+new_wiring = changed | released
+os.replace(round_db(round_number), os.path.join(build_dir, 'eco_routed.odb'))
 with open(os.path.join(report_dir, 'eco_routed_nets.txt'), 'w') as file:
-    file.write(''.join(f'{name}\n' for name in sorted(routed_names)))
-say(f'{len(routed_names)} routed nets copied into eco_routed.odb ({len(open_nets)} changed, '
-    f'{len(released)} released), {len(restored)} with the release wiring, {held} held, '
-    f'{len(markers)} markers and {len(corners)} corner clashes left')
+    file.write(''.join(f'{name}\n' for name in sorted(new_wiring)))
+say(f'{len(new_wiring)} nets with new wiring in eco_routed.odb ({len(changed)} changed, '
+    f'{len(released)} held nets released), {len(restored)} with the release wiring, {held} held in '
+    f'the last round, {len(markers)} markers and {len(corners)} corner clashes left')
