@@ -84,7 +84,7 @@ ECO_ROUTE ?= held
 ECO_ROUTE_ALL ?= 1
 ECO_ROUTE_ATTEMPTS ?= 4
 ECO_PINS = $(ECO_DIR)/reports/eco_unheld_pins.txt
-ECO_ROUTE_ROUNDS ?= 10
+ECO_ROUTE_ROUNDS ?= 15
 ifeq ($(ECO_ROUTE),held)
 # ECO_ROUTE_FIRST_ROUND=N resumes at round N from the database and the net list that round N-1 wrote.
 ECO_ROUTE_FIRST_ROUND ?= 1
@@ -155,7 +155,7 @@ ECO_CHECKS = $(MAKE) --no-print-directory ECO_INNER=1 BUILD_DIR=$(ECO_DIR) ODB=$
 
 eco-signoff: eco-gds eco-views eco-src
 	@status=0; \
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff-eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run $(ECO_CONFIG) --out $(BUILD)/signoff-eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(SCAN_THREADS) sh tests/scan/run.sh $(ECO_DIR)/final.v \
 	  $(ECO_DIR)/scan_chains.txt $(ECO_BUILD)/scan-sim || { echo "FAIL  own check scan-sim (ECO)"; status=1; }; \
 	sh $(ECO_SRC)/tests/four_state/run.sh $(abspath $(ECO_BUILD))/four-state $(FOUR_STATE_DEFINES) \

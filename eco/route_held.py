@@ -32,6 +32,7 @@
 import bisect
 import os
 import re
+import shutil
 import sys
 import time
 
@@ -543,14 +544,17 @@ odb.write_db(target_db, round_db(round_number))
 with open(released_file, 'w') as file:
     file.write(''.join(f'{name}\n' for name in sorted(released)))
 say(f'{len(routed_names)} nets routed in this round, copied into {round_db(round_number)}')
-if next_round and round_number < last_round:
+if next_round:
+    # written in the last round too, so that more rounds can be resumed from it
     with open(reroute_file(round_number + 1), 'w') as file:
         file.write(''.join(f'{name}\n' for name in sorted(next_round)))
     say(f'{len(next_round)} nets to route again in round {round_number + 1}')
-    sys.exit(3)
+    if round_number < last_round:
+        sys.exit(3)
+    say(f'round {round_number} is the last (ECO_ROUTE_ROUNDS): the markers and corner clashes stay')
 
 new_wiring = changed | released
-os.replace(round_db(round_number), os.path.join(build_dir, 'eco_routed.odb'))
+shutil.copyfile(round_db(round_number), os.path.join(build_dir, 'eco_routed.odb'))
 with open(os.path.join(report_dir, 'eco_routed_nets.txt'), 'w') as file:
     file.write(''.join(f'{name}\n' for name in sorted(new_wiring)))
 say(f'{len(new_wiring)} nets with new wiring in eco_routed.odb ({len(changed)} changed, '
