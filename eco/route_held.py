@@ -411,6 +411,48 @@ held_index = corner_check.ShapeIndex()
 def hold_shape(layer, x1, y1, x2, y2, name):
     if layer.getType() == 'ROUTING' and layer.getName() in corner_rules:
         held_index.add(layer.getName(), x1, y1, x2, y2, name)
+        if layer.getName() in KEEPOUT_LAYERS:
+            line_shapes.append((layer, x1, y1, x2, y2))
+
+
+# The router does not hold its wires to the corner rule against held wiring, and most clashes
+# are line ends on neighbouring tracks that stop a few nm apart. Each held line end on these
+# layers gets a keep-out in the scratch database only: a special box of the held net, 1 nm wider
+# than the wire on each side, reaching the layer's corner spacing beyond the end, which the
+# router keeps its ordinary spacing from. It also bars a wire on the next track from passing the
+# end, which the rule would allow. The copy back takes only the routed nets' wiring, so the
+# boxes never reach the block. M2 has none: there the box would also push a wire on the same
+# track 7 nm further off than the end-to-end rule does, next to the cells' pin access.
+KEEPOUT_LAYERS = ('M3', 'M4')
+line_shapes = []
+keepouts = 0
+
+
+def line_end_keepouts(swire):
+    """Keep-out boxes at the line ends of the held net's vertical shapes in line_shapes."""
+    global keepouts
+    rects = [(layer.getName(), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in line_shapes]
+    for layer, x1, y1, x2, y2 in line_shapes:
+        name = layer.getName()
+        reach = round(corner_rules[name] * scratch.getDbUnitsPerMicron())
+        vertical = layer.getDirection() == 'VERTICAL'
+        # along the layer's direction a is the coordinate of the ends, b the one across
+        a1, a2, b1, b2 = (y1, y2, x1, x2) if vertical else (x1, x2, y1, y2)
+        for end, beyond in ((a2, 1), (a1, -1)):
+            # the unit cells just beyond both corners of the end are outside the net's metal
+            outer = end if beyond > 0 else end - 1
+            cells = [(b, outer) for b in (b1, b2 - 1)]
+            if not vertical:
+                cells = [(outer, b) for b in (b1, b2 - 1)]
+            if any(rname == name and rx1 <= cx and cx + 1 <= rx2 and ry1 <= cy and cy + 1 <= ry2
+                   for rname, rx1, ry1, rx2, ry2 in rects for cx, cy in cells):
+                continue
+            lo, hi = min(end, end + beyond * reach), max(end, end + beyond * reach)
+            if vertical:
+                odb.dbSBox.create(swire, layer, b1 - 1, lo, b2 + 1, hi, 'NONE')
+            else:
+                odb.dbSBox.create(swire, layer, lo, b1 - 1, hi, b2 + 1, 'NONE')
+            keepouts += 1
 
 
 for net in scratch.getNets():
@@ -418,6 +460,7 @@ for net in scratch.getNets():
         continue
     wire = net.getWire()
     release_net = net.getName() in reroute
+    line_shapes = []
     if not release_net:
         swire = odb.dbSWire.create(net, 'ROUTED')
     paths = odb.dbWirePathItr()
@@ -457,6 +500,8 @@ for net in scratch.getNets():
             odb.dbSBox.create(swire, layer, x1, y1, x2, y2, 'NONE')
             hold_shape(layer, x1, y1, x2, y2, net.getName())
         patch_count += 1
+    if not release_net:
+        line_end_keepouts(swire)
     odb.dbWire.destroy(wire)
     if release_net:
         # guides along the old route, one global-route cell wide
@@ -468,7 +513,8 @@ for net in scratch.getNets():
     net.setSpecial()
     held += 1
 say(f'{len(reroute)} nets unwired, with {released_guides} guides along their present routes')
-say(f'{held} nets held as special wiring, {shapes} shapes and {patch_count} patches')
+say(f'{held} nets held as special wiring, {shapes} shapes and {patch_count} patches, '
+    f'{keepouts} line-end keep-outs on {", ".join(KEEPOUT_LAYERS)}')
 
 guides = 0
 for name in open_nets:
