@@ -247,7 +247,7 @@ NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model self-checks, cases up to date, unit bench, four-state reset run, `signoff run --only lock,design,bench,coverage`, mutants, the flow through setup repair, `signoff run --early` on the repaired database and the floorplan and chain check |
+| `make test` | the CI test: model self-checks, cases up to date, unit bench, the self-tests of the cone proof and the corner check, four-state reset run, `signoff run --only lock,design,bench,coverage`, mutants, the flow through setup repair, `signoff run --early` on the repaired database and the floorplan and chain check, and the ECO configuration's model, case, bench, coverage and mutant checks on the patched copy |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make final` | the flow to the routed database `build/kainji_eq/final.odb` (synthesis, scan, floorplan, power grid, placement, repair, clock tree, global route, detailed route, ECO) |
 | `make gds` | streams `build/kainji_eq/final.gds` with KLayout |
@@ -255,13 +255,15 @@ NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make views-release` | copies the LEF and Liberty views into `views/` |
 | `make picture` | placement by unit, `doc/img/place.svg` |
 | `make worst-paths` | five worst setup paths at SS and hold paths at FF by unit, from the last sign-off run |
-| `make signoff` | builds GDS and the views, runs the full `signoff run signoff/kainji_eq.toml` and the own checks: scan shift, four-state run, gated-flop and SLVT shares, skew and insertion at each corner, floorplan, fill and decap share on the routed database |
+| `make signoff` | builds GDS and the views, runs the full `signoff run signoff/kainji_eq.toml` and the own checks: scan shift, four-state run, gated-flop and SLVT shares, skew and insertion at each corner, floorplan, fill and decap share on the routed database; then builds the ECO and runs `make eco-signoff`. With `make -j2 signoff` release 1.2's part runs while the ECO stage builds (the two sign-off runs never overlap); `SIGNOFF_JOBS` sets sign-off's `-j` (default `THREADS`) |
 | `make eco-src` | the patched copy of release 1.3 under `build/eco/src` |
 | `make eco-bench`, `make eco-mutants` | the ECO configuration's lock, design, bench and coverage, and its mutants, on the patched copy |
 | `make eco-cones` | synthesizes the patched RTL with the frozen script and cuts the changed cones at nets proved equal to release 1.2's (`eco/cones.py`) |
-| `make eco-place`, `eco-route`, `eco-final` | the ECO stage on release 1.2's `final.odb`: new cells placed with every other cell locked, new scan flops, guides and detailed route of the changed nets, extraction (run r16 reached placement only; the route and final steps have not run) |
+| `make eco-place`, `eco-route`, `eco-final` | the ECO stage on release 1.2's `final.odb`: new cells placed with every other cell locked, new scan flops, guides, the held route of the changed nets in rounds (`eco/route_held.py`, `ECO_ROUTE_ROUNDS`), extraction and SLVT swaps |
 | `make eco-report`, `make eco-picture` | slack at the changed endpoints before and after, paths through the new cells; the new cells marked on the block |
-| `make eco-signoff` | GDS, views, `signoff run signoff/kainji_eq_eco.toml` and the own checks on the ECO database (not yet reached) |
+| `make eco-signoff` | GDS, views, `signoff run signoff/kainji_eq_eco.toml` and the own checks on the ECO database, `make eco-prove` among them |
+| `make eco-prove` | the BDD proof of the register that sign-off's `equiv` leaves undecided, and the same proof with the D driver inverted, which must fail |
+| `make prove-check`, `make corner-check` | self-tests of `eco/prove_cone.py` and `eco/corner_check.py` on hand-written cases under `tests/cases/` |
 
 A stage reruns when the content of its scripts or inputs changes. `.ci/run`
-installs what it needs and calls `make -j2 test THREADS=8`.
+installs what it needs and calls `make -j4 test THREADS=12`.
