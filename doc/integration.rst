@@ -20,10 +20,12 @@ These notes describe release 1.2 and, where it differs, release 1.3. Release
 an ECO on the same routed database (run r17), so outline, pins, grid,
 placement of every released cell and the clock tree stay those of release
 1.2. It adds 42 scan flops (Scan), and its LEF gives ``clk`` as
-``USE CLOCK``. Its views are under ``views/1.3``, from run r18's database,
-in which 1,791 nets were routed again and every other net keeps release
-1.2's wiring. That database is not signed off: it has corner-spacing
-errors between held and rerouted wires (run r18).
+``USE CLOCK``. Its views are under ``views/1.3``, from run r19's database,
+in which 2,298 nets were routed again and every other net keeps release
+1.2's wiring. Sign-off of that database passes every check but two open
+items: the ``nets_rerouted`` goal of the ECO stage (2,505 against 1,800)
+and one register that ``equiv`` leaves undecided, which an own proof
+settles (run r19). Release 1.3 is not yet recorded from a clean build.
 
 Outline and pins
 ----------------

@@ -49,6 +49,8 @@ r17    e6d71a8  ECO SLVT fix    +4.2      0         +7.0      0         0      8
 r17    63387ac  ECO SLVT fix    +4.2      0         +7.0      0         0      84,723      sign-off, 3 checks fail
 r18    c4de122  ECO held route  -4.1      -4.1      +7.1      0         0      84,723      flow extraction, route C
 r18    c4de122  ECO SLVT fix    +8.2      0         +7.1      0         286    84,723      sign-off, corner spacing
+r19    364f052  ECO held route  -2.2      -2.2      +7.1      0         0      84,723      flow extraction, 13 rounds
+r19    4801c55  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      sign-off, 22 swaps
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -85,3 +87,10 @@ SLVT swaps; its second is sign-off's, where the DRC column counts the
 routing check's 286 corner-spacing markers (the router itself ended with
 0). The r17 row at 63387ac is sign-off of r17's second database, run at
 the start of r18.
+
+Run r19 routed the same placement again with a corner-spacing check after
+each round, rounds that route only the nets the previous round named, and
+line-end keep-outs for held wires on M3 and M4 (``runs/r19-corner-spacing.rst``).
+Its first row is the flow's extraction of the routed database (scripts of
+5201ee2 to 364f052, as the record says); its second is sign-off's, with no
+routing marker and no DRC error.

@@ -81,24 +81,27 @@ Because the gap of an even trellis step arrives on the add-compare-select
 loop, the stage registers it unscaled and the next stage scales it, so
 even lanes read the code one advancing cycle later than odd ones (Kainji-EQ
 specification, detector). The ECO stage adds 954 cells (42 of them scan
-flops) and removes 257 dead gates (run r17). Its route now keeps the
-unchanged wiring (run r18, `runs/r18-held-route.rst`): the changed nets
-are routed in a scratch database in which every other signal net is
-fixed special wiring, and held nets that clash with the new cells' metal
-or that the router's markers name are released and routed too.
-In run r18 (commits 4081122 to c4de122) that route left 0 router
-markers on 1,791 routed nets, and after 45 SLVT swaps the flow's
-extraction read +8.2 ps setup at SS and +7.1 ps hold at FF. Its sign-off
-(`signoff/kainji_eq_eco.toml`, at c4de122 with this commit's views) gave
-SIGNOFF FAIL with 26 checks passed, `lvs`, `frozen`, `rtl`, `gatesim`,
-`slack` (+8.2/+7.1 ps), `clocks` and `electrical` among them. Three
-checks fail, each with a row in `signoff/pending`: `routing` and `drc`
-read 286 and 64 corner-spacing errors, every one between a held and a
-routed net, and `nets_rerouted` is 2,047 against the goal of 1,800
-(routing every net again, as in run r17, read 40,283). `equiv` is open: it
+flops) and removes 257 dead gates (run r17). Its route keeps the unchanged
+wiring (runs r18 and r19, `runs/r19-corner-spacing.rst`): the changed nets
+are routed in a scratch database in which every other signal net is fixed
+special wiring, held nets that clash with the new cells' metal are routed
+too, and later rounds route again only the nets that the router's markers
+or a corner-spacing clash with held wiring name (`eco/corner_check.py`;
+the router does not hold that rule against special wiring), with keep-outs
+at held line ends on M3 and M4. In run r19 (scripts of commits 5201ee2 to
+364f052) the route ended after 13 rounds with 0 markers and 0 corner
+clashes, 2,298 nets routed and 84,216 held; after 22 SLVT swaps sign-off
+read +7.5 ps setup at SS and +7.1 ps hold at FF. Sign-off of that database
+(`signoff/kainji_eq_eco.toml`, commit 4801c55 with this commit's views and pending list)
+gave SIGNOFF OPEN with 28 checks passed, `routing` (0 markers), `drc`,
+`lvs`, `frozen`, `rtl`, `gatesim`, `slack`, `clocks` and `electrical`
+among them, and recorded its figures in `runs/signoff.csv`.
+Two items stay open, each with a row in `signoff/pending`: the stage's
+`nets_rerouted` goal reads 2,505 against 1,800 (the edit alone makes
+1,775; the rest are held nets that had to be routed again), and `equiv`
 leaves one register in the FFE, which the ECO does not touch, undecided at
-its fixed conflict limit, and `make eco-prove` proves that register by BDDs
-in its place (the pending row starts with 'tool:').
+its fixed conflict limit, where `make eco-prove` proves it by BDDs (the row
+starts with 'tool:'). Every own check passed on that database.
 The picture `doc/img/eco.svg` shows the routed block with the ECO's cells
 marked. Note for software: from release 1.3 on a write to 0x02 changes
 the soft scale, where release 1.2 ignores it, and 0x02 reads 0 on release
@@ -147,11 +150,14 @@ Release 1.0 was commit 90997eb (run r10), not signed off.
 ## Status
 
 Release 1.2 is **signed off** (runs r14, r15 and r16). Release 1.3 is
-open: its ECO database of run r18 fails `routing`, `drc` (corner spacing
-between held and routed wires) and the `nets_rerouted` goal, and `equiv`
-is open on a tool limit with an own proof standing in. No clean-checkout `make signoff` of both configurations has
-run, so release 1.3 is not recorded. `make signoff` builds release 1.2,
-then the ECO, and runs both configurations with every own check on each.
+open: its ECO database of run r19 passes every sign-off check but the
+`nets_rerouted` goal (2,505 against 1,800) and `equiv`, which is open on a
+tool limit with an own proof standing in. No clean-checkout `make signoff`
+of both configurations has run, so release 1.3 is not recorded, and the
+committed held route has not yet run all its rounds in one go (its
+keep-outs came in at round 9 of run r19). `make signoff` builds release
+1.2, then the ECO, and runs both configurations with every own check on
+each; `make -j2 signoff` signs off release 1.2 while the ECO stage builds.
 
 For release 1.2 the block is signed off (run r14). Closed: the specification and
 interface, the bit-exact reference model, the RTL of every unit at full
@@ -209,7 +215,10 @@ to the cases README left the case patch's backup file, which 58b154e
 undid. At commit 1e81d42 a clean clone passed in 1,629 s on an otherwise
 idle machine (run r18), about seven minutes over the 20-minute aim; the
 flow to the repaired database bound it again (synthesis 634 s, placement
-722 s, repair 79 s). The flow's ECO stage and both configurations'
+722 s, repair 79 s). At commit 4801c55, which adds `make corner-check` (the
+self-test of the corner check, under a second), a clean clone passed in
+1,633 s beside the ECO's views and sign-off (run r19; synthesis 637 s,
+placement 760 s, repair 57 s). The flow's ECO stage and both configurations'
 full sign-off run only in `make signoff` and `make eco-signoff`, never in
 CI.
 
