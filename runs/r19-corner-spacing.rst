@@ -60,16 +60,16 @@ naming 253 held nets).
    router sees both as its own wires. Round 2 was run from scheme 2's round
    1 database with its list rebuilt from round 1's reports (556 nets and
    the 215 routed nets of round 1's clashes, 744 in all), which is what the
-   committed script writes after that round.
+   script of commit 5201ee2 writes after that round.
 
 A fourth variant, tried in round 7 of scheme 3 and not kept, left the held
 nets with metal in the corridors of the nets to route as regular nets with
 their wiring (4,734 of them), so that the router would keep their wires in
 its first passes and see every rule against them. The router's passes read
-1,877 and 1,590 violations, and it stopped with DRT-1231 on the ``SE`` pin
-of a scan flop (``u_ffe.u_window...register[1][25]``), the failure that
-runs r11 to r13 met on the reloaded block. Round 7 was run again without
-it.
+1,877 and 1,590 violations, and it reported DRT-1231 on the ``SE`` pin of
+a scan flop (``u_ffe.u_window...register[1][25]``), the failure that runs
+r11 to r13 met on the reloaded block, and did not end; it was stopped
+after 18 minutes, and round 7 was run again without it.
 
 Scheme 3's rounds (``reports/eco_corners_roundN.txt``, logs
 ``route_held_N.log``):
@@ -198,6 +198,30 @@ CI
 1,633 s, beside the views and the sign-off of this run (synthesis 637 s,
 placement 760 s, repair 57 s).
 
+The committed route from round 1
+--------------------------------
+
+At the end of the run the committed script (commit 364f052, keep-outs on
+M3 and M4 in every round) was started from round 1 on a copy of
+``eco_guided.odb`` in a scratch build folder, to see how it converges from
+the start. It was stopped at the landing time, during round 3:
+
+=====  ======  =======  ========  ========  ===========  ==========
+Round  Nets    Time     Markers   Corner    Held nets    Next
+       routed  (s)      at end    clashes   in clashes   round
+=====  ======  =======  ========  ========  ===========  ==========
+1      1,632   1,406    275       298       73           489
+2      489     1,334    44        195       48           129
+=====  ======  =======  ========  ========  ===========  ==========
+
+The keep-outs cut round 1's corner clashes from 882 to 298 (292 of them
+on M2, which has none, and 6 on M3), but the router ended its rounds with
+more markers (275 and 44, against 204 and 11 without keep-outs: shorts,
+metal spacing and end-of-line keep-out), and round 2 took all ten passes.
+So the keep-outs from round 1 do not yet make the route shorter, and a
+clean run of release 1.3 with this script would need more rounds than are
+measured here.
+
 What this run leaves open
 -------------------------
 
@@ -206,12 +230,17 @@ What this run leaves open
   holds the corner rule against held wiring.
 * ``equiv``'s undecided register (pending row, 'tool:'); signoff 1.6d
   leaves it undecided, as the version of run r18 did.
-* The committed held route has not run all its rounds in one go (above).
-  A clean run of release 1.3 will route with keep-outs from round 1, so its
+* The committed held route has not run all its rounds in one go (above),
+  and from round 1 it converged no faster in its first two rounds. A clean
+  run of release 1.3 will route with keep-outs from round 1, so its
   wiring, and the Liberty views built from it, can differ from this run's;
-  sign-off's ``rebuilt`` check allows 1% on Liberty figures.
+  sign-off's ``rebuilt`` check allows 1% on Liberty figures. Whether the
+  keep-outs should start at a later round, or M2 needs its own treatment,
+  is open.
 * Release 1.3's clean-checkout ``make signoff`` of both configurations. By
   this run's times it needs about 2.75 hours for release 1.2's build, 20
-  minutes for the ECO's synthesis and placement, up to 100 minutes for the
-  held route, and about 45 minutes for the ECO's sign-off and own checks;
+  minutes for the ECO's synthesis and placement, 100 minutes or more for
+  the held route (the committed script's first two rounds alone took 46
+  minutes), and about 45 minutes for the ECO's sign-off and own checks;
   ``make -j2 signoff`` runs release 1.2's sign-off beside the ECO stage.
+  That is close to the six hours a session leaves for it.

@@ -155,7 +155,9 @@ open: its ECO database of run r19 passes every sign-off check but the
 tool limit with an own proof standing in. No clean-checkout `make signoff`
 of both configurations has run, so release 1.3 is not recorded, and the
 committed held route has not yet run all its rounds in one go (its
-keep-outs came in at round 9 of run r19). `make signoff` builds release
+keep-outs came in at round 9 of run r19; started from round 1 at the end of
+that run, it left 44 router markers and 195 corner clashes after two
+rounds and was stopped). `make signoff` builds release
 1.2, then the ECO, and runs both configurations with every own check on
 each; `make -j2 signoff` signs off release 1.2 while the ECO stage builds.
 
