@@ -78,7 +78,8 @@ signoff-release: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	done; \
 	echo $$status > $(BUILD)/signoff-release.status
 
-signoff-eco-part: $(BUILD_DIR)/final.odb
+# The ECO's synthesis needs only the patched copy, so it runs beside release 1.2's flow.
+signoff-eco-part: $(BUILD_DIR)/final.odb eco-synth
 	@rm -f $(BUILD)/signoff-eco.status; status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo $$status > $(BUILD)/signoff-eco.status

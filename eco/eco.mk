@@ -84,7 +84,7 @@ ECO_ROUTE ?= held
 ECO_ROUTE_ALL ?= 1
 ECO_ROUTE_ATTEMPTS ?= 4
 ECO_PINS = $(ECO_DIR)/reports/eco_unheld_pins.txt
-ECO_ROUTE_ROUNDS ?= 15
+ECO_ROUTE_ROUNDS ?= 20
 ifeq ($(ECO_ROUTE),held)
 # ECO_ROUTE_FIRST_ROUND=N resumes at round N from the database and the net list that round N-1 wrote.
 ECO_ROUTE_FIRST_ROUND ?= 1

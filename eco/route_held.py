@@ -423,7 +423,13 @@ def hold_shape(layer, x1, y1, x2, y2, name):
 # end, which the rule would allow. The copy back takes only the routed nets' wiring, so the
 # boxes never reach the block. M2 has none: there the box would also push a wire on the same
 # track 7 nm further off than the end-to-end rule does, next to the cells' pin access.
-KEEPOUT_LAYERS = ('M3', 'M4')
+# The keep-outs start late, at the rounds of run r19 (M3 from round 9, M4 from round 11), where
+# only a few nets are left: with them from round 1 the router's first two rounds ended with
+# more markers (275 and 44, against 204 and 11) and took all their passes, and the route did not
+# shrink faster. ECO_KEEPOUT_FROM (such as "M3:9,M4:11") sets other rounds.
+KEEPOUT_FROM = dict((layer, int(first)) for layer, first in
+                    (item.split(':') for item in os.environ.get('ECO_KEEPOUT_FROM', 'M3:9,M4:11').split(',')))
+KEEPOUT_LAYERS = tuple(layer for layer, first in sorted(KEEPOUT_FROM.items()) if round_number >= first)
 line_shapes = []
 keepouts = 0
 
@@ -514,7 +520,7 @@ for net in scratch.getNets():
     held += 1
 say(f'{len(reroute)} nets unwired, with {released_guides} guides along their present routes')
 say(f'{held} nets held as special wiring, {shapes} shapes and {patch_count} patches, '
-    f'{keepouts} line-end keep-outs on {", ".join(KEEPOUT_LAYERS)}')
+    f'{keepouts} line-end keep-outs on {", ".join(KEEPOUT_LAYERS) or "no layer"}')
 
 guides = 0
 for name in open_nets:
