@@ -51,6 +51,8 @@ r18    c4de122  ECO held route  -4.1      -4.1      +7.1      0         0      8
 r18    c4de122  ECO SLVT fix    +8.2      0         +7.1      0         286    84,723      sign-off, corner spacing
 r19    364f052  ECO held route  -2.2      -2.2      +7.1      0         0      84,723      flow extraction, 13 rounds
 r19    4801c55  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      sign-off, 22 swaps
+r20    ba93470  ECO reroute     +10.3     0         +7.2      0         0      84,026      empty folder, SIGNOFF PASS
+r20    ba93470  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      empty folder, SIGNOFF OPEN
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -94,3 +96,8 @@ line-end keep-outs for held wires on M3 and M4 (``runs/r19-corner-spacing.rst``)
 Its first row is the flow's extraction of the routed database (scripts of
 5201ee2 to 364f052, as the record says); its second is sign-off's, with no
 routing marker and no DRC error.
+
+Run r20 built release 1.3 from a clean clone of commit ba93470 with an
+empty build folder (``runs/r20-release-1.3.rst``). Its first row is
+release 1.2's configuration, its second the ECO's, both sign-off's; the
+held route repeated run r19's 13 rounds.

@@ -70,38 +70,46 @@ plan is about 84,000, because the detector alone is about 42,600 cells
 
 ## Releases
 
-Release 1.3 is in work and not signed off: it adds the soft-value scale
-register `SOFT` at 0x02 (field `[1:0]`, reset 2, soft magnitude
-`min(15, |D| >> (1 + k))`) as a functional ECO on release 1.2's routed
-database. Its RTL, model, bench and case changes are patches under `eco/`
-(`make eco-src` applies them to a copy under `build/eco/src`), and they
-pass the ECO configuration's lock, design, bench (15 runs, the new
-`soft_scale` case among them) and coverage, with mutants at 90% and 95%.
-Because the gap of an even trellis step arrives on the add-compare-select
-loop, the stage registers it unscaled and the next stage scales it, so
-even lanes read the code one advancing cycle later than odd ones (Kainji-EQ
-specification, detector). The ECO stage adds 954 cells (42 of them scan
-flops) and removes 257 dead gates (run r17). Its route keeps the unchanged
-wiring (runs r18 and r19, `runs/r19-corner-spacing.rst`): the changed nets
+Release 1.3 adds the soft-value scale register `SOFT` at 0x02 (field
+`[1:0]`, reset 2, soft magnitude `min(15, |D| >> (1 + k))`) as a
+functional ECO on release 1.2's routed database. Its RTL, model, bench and
+case changes are patches under `eco/` (`make eco-src` applies them to a
+copy under `build/eco/src`), and they pass the ECO configuration's lock,
+design, bench (15 runs, the new `soft_scale` case among them) and
+coverage, with mutants at 90% and 95%. Because the gap of an even trellis
+step arrives on the add-compare-select loop, the stage registers it
+unscaled and the next stage scales it, so even lanes read the code one
+advancing cycle later than odd ones (Kainji-EQ specification, detector).
+The ECO stage adds 954 cells (42 of them scan flops) and removes 257 dead
+gates (run r17). Its route keeps the unchanged wiring: the changed nets
 are routed in a scratch database in which every other signal net is fixed
 special wiring, held nets that clash with the new cells' metal are routed
 too, and later rounds route again only the nets that the router's markers
 or a corner-spacing clash with held wiring name (`eco/corner_check.py`;
-the router does not hold that rule against special wiring), with keep-outs
-at held line ends on M3 and M4. In run r19 (scripts of commits 5201ee2 to
-364f052) the route ended after 13 rounds with 0 markers and 0 corner
-clashes, 2,298 nets routed and 84,216 held; after 22 SLVT swaps sign-off
-read +7.5 ps setup at SS and +7.1 ps hold at FF. Sign-off of that database
-(`signoff/kainji_eq_eco.toml`, commit 4801c55 with this commit's views and pending list)
-gave SIGNOFF OPEN with 28 checks passed, `routing` (0 markers), `drc`,
-`lvs`, `frozen`, `rtl`, `gatesim`, `slack`, `clocks` and `electrical`
-among them, and recorded its figures in `runs/signoff.csv`.
-Two items stay open, each with a row in `signoff/pending`: the stage's
+the router does not hold that rule against special wiring), with
+keep-outs at held line ends on M3 from round 9 and on M4 from round 11.
+
+Run r20 (`runs/r20-release-1.3.rst`) is release 1.3's clean-checkout run:
+commit ba93470 cloned, an empty build folder, and
+`make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--record`. Release 1.2's
+configuration gave **SIGNOFF PASS** with every own check passing, and its
+`final.odb` equals the earlier builds' byte for byte. The ECO's held route
+went through the same 13 rounds as run r19, naming the same nets in each,
+and ended with 0 markers and 0 corner clashes, 2,298 nets routed
+(1,518 changed, 780 held nets released) and 84,216 held; after 22 SLVT
+swaps the flow read +7.5 ps setup at SS and +7.1 ps hold at FF, and the
+rebuilt Liberty and LEF views equal `views/1.3`. Sign-off of the ECO
+(`signoff/kainji_eq_eco.toml`) gave SIGNOFF OPEN with 28 checks passed,
+`routing` (0 markers), `drc`, `lvs`, `frozen`, `rtl`, `gatesim`, `slack`,
+`clocks`, `electrical` and `rebuilt` among them, with IR drop 1.47% and
+82.6 mW; its record left `runs/signoff.csv` unchanged. Every own check
+passed on both databases. Release 1.3 is therefore not signed off: two
+items stay open, each with a row in `signoff/pending`. The stage's
 `nets_rerouted` goal reads 2,505 against 1,800 (the edit alone makes
 1,775; the rest are held nets that had to be routed again), and `equiv`
 leaves one register in the FFE, which the ECO does not touch, undecided at
 its fixed conflict limit, where `make eco-prove` proves it by BDDs (the row
-starts with 'tool:'). Every own check passed on that database.
+starts with 'tool:').
 The picture `doc/img/eco.svg` shows the routed block with the ECO's cells
 marked. Note for software: from release 1.3 on a write to 0x02 changes
 the soft scale, where release 1.2 ignores it, and 0x02 reads 0 on release
@@ -149,17 +157,16 @@ Release 1.0 was commit 90997eb (run r10), not signed off.
 
 ## Status
 
-Release 1.2 is **signed off** (runs r14, r15 and r16). Release 1.3 is
-open: its ECO database of run r19 passes every sign-off check but the
-`nets_rerouted` goal (2,505 against 1,800) and `equiv`, which is open on a
-tool limit with an own proof standing in. No clean-checkout `make signoff`
-of both configurations has run, so release 1.3 is not recorded, and the
-committed held route has not yet run all its rounds in one go (its
-keep-outs came in at round 9 of run r19; started from round 1 at the end of
-that run, it left 44 router markers and 195 corner clashes after two
-rounds and was stopped). `make signoff` builds release
-1.2, then the ECO, and runs both configurations with every own check on
-each; `make -j2 signoff` signs off release 1.2 while the ECO stage builds.
+Release 1.2 is **signed off** (runs r14, r15, r16 and r20). Release 1.3 is
+recorded from one clean-checkout `make signoff` (run r20, commit ba93470):
+release 1.2's configuration SIGNOFF PASS, the ECO's SIGNOFF OPEN with 28
+checks passed, open only on the two items of `signoff/pending` (the
+`nets_rerouted` goal, 2,505 against 1,800, and `equiv`, open on a tool
+limit with an own proof standing in), and every own script passing on
+both. `make signoff` builds release 1.2, then the ECO, and runs both
+configurations with every own check on each; `make -j2 signoff` signs off
+release 1.2 while the ECO stage builds (run r20: 5 h 32 min in all, with
+rehearsals beside it).
 
 For release 1.2 the block is signed off (run r14). Closed: the specification and
 interface, the bit-exact reference model, the RTL of every unit at full
@@ -220,7 +227,9 @@ flow to the repaired database bound it again (synthesis 634 s, placement
 722 s, repair 79 s). At commit 4801c55, which adds `make corner-check` (the
 self-test of the corner check, under a second), a clean clone passed in
 1,633 s beside the ECO's views and sign-off (run r19; synthesis 637 s,
-placement 760 s, repair 57 s). The flow's ECO stage and both configurations'
+placement 760 s, repair 57 s). At commit ba93470 a clean clone passed in
+2,270 s at the lowest priority beside release 1.2's detailed route in run
+r20, so that figure too says nothing about an idle machine. The flow's ECO stage and both configurations'
 full sign-off run only in `make signoff` and `make eco-signoff`, never in
 CI.
 
