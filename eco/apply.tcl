@@ -44,6 +44,16 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
+# Instances once each, by name: a plain lsort would order the handles by address, which differs
+# from run to run.
+proc by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -183,9 +193,13 @@ while {[llength $orphans]} {
       odb::dbNet_destroy $output
     }
   }
-  foreach input [lsort -unique $inputs] {
-    lappend orphans $input
+  # once each, in pin order: a sort would order the handles by address, and the order in which
+  # cells are destroyed decides the database numbers of the objects created after them
+  set unique_inputs [dict create]
+  foreach input $inputs {
+    dict set unique_inputs $input 1
   }
+  lappend orphans {*}[dict keys $unique_inputs]
 }
 puts "eco: [llength $new_insts] cells added, [llength $swept] dead cells swept"
 
@@ -741,7 +755,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   set count 0
-  foreach inst [lsort -unique $cells] {
+  foreach inst [by_name $cells] {
     set master [[$inst getMaster] getName]
     if {![dict exists $placed_before [$inst getName]] || [regexp {^(SDF|DFF|ICG|HB)} $master]
         || [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]] || ![string match *_ASAP7_75t_L $master]} continue

@@ -14,6 +14,16 @@ foreach corner $corners {
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Instances once each, by name: a plain lsort would order the handles by address, which differs
+# from run to run.
+proc by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 set setup_target 2.0
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -28,7 +38,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   set count 0
-  foreach inst [lsort -unique $cells] {
+  foreach inst [by_name $cells] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDF|DFF|ICG|HB)} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]
         || ![string match *_ASAP7_75t_L $master]} continue
@@ -69,7 +79,7 @@ foreach line [split $report "\n"] {
     }
   }
 }
-foreach inst [lsort -unique $drivers] {
+foreach inst [by_name $drivers] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(SDF|DFF|ICG)} $master] || ![string match *_ASAP7_75t_L $master]} continue
   set faster [$db findMaster [string range $master 0 end-1]SL]
@@ -78,7 +88,7 @@ foreach inst [lsort -unique $drivers] {
   puts "eco fix: [$inst getName] $master to [$faster getName] for slew"
   incr swapped
 }
-puts "eco fix: slew over 290 ps at [llength [lsort -unique $drivers]] drivers,\
+puts "eco fix: slew over 290 ps at [llength [by_name $drivers]] drivers,\
   hold FF after the swaps [sta::format_time [sta::worst_slack_scene [sta::find_scene FF] min] 1] ps"
 
 write_db $build_dir/final.odb

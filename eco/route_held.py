@@ -561,14 +561,15 @@ say(f'{len(markers)} markers, {len(named - routed_names)} held and {len(named & 
 
 # 4b. corner spacing between the routed wires and the held ones
 routed_index = corner_check.ShapeIndex()
-for name in routed_names:
+for name in sorted(routed_names):
     net = scratch.findNet(name)
     if net.getWire() is None:
         continue
     for layer, x1, y1, x2, y2 in held_shapes(net):
         if layer.getType() == 'ROUTING' and layer.getName() in corner_rules:
             routed_index.add(layer.getName(), x1, y1, x2, y2, name)
-corners = corner_check.clashes(routed_index, held_index, corner_rules, scratch.getDbUnitsPerMicron())
+# sorted, so that the report reads the same in every run
+corners = sorted(corner_check.clashes(routed_index, held_index, corner_rules, scratch.getDbUnitsPerMicron()))
 cornered = set(held_net for _, _, held_net, _, _ in corners) - routed_names
 with open(os.path.join(report_dir, f'eco_corners_round{round_number}.txt'), 'w') as file:
     unit = scratch.getDbUnitsPerMicron()
