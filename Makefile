@@ -43,10 +43,10 @@ corner-check:
 
 # sign-off groups
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
+	$(BENCH_NICE) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
+	$(BENCH_NICE) signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
 early: repair
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/kainji_eq/repair.odb --out $(BUILD)/signoff-early
@@ -85,7 +85,11 @@ signoff-eco-part: $(BUILD_DIR)/final.odb eco-synth
 	echo $$status > $(BUILD)/signoff-eco.status
 
 # the command that CI runs, with the ECO's patched copy checked beside the release
-test: model-check cases-check unit prove-check corner-check four-state bench mutants early layout-check \
+# The flow to the repaired database is the longest branch: it comes first, so that synthesis starts
+# at once, and the sign-off benches beside it run at a lower priority, so that they take only the
+# cores that the flow leaves.
+test: BENCH_NICE = nice -n 10
+test: early layout-check model-check cases-check unit prove-check corner-check four-state bench mutants \
   eco-model-check eco-cases-check eco-bench eco-mutants
 
 clean:

@@ -144,10 +144,10 @@ eco-views-release: $(ECO_DIR)/final.odb
 
 # sign-off groups of the ECO configuration that need only the patched copy
 eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-eco-bench
+	$(BENCH_NICE) signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-eco-bench
 
 eco-mutants: eco-src
-	signoff run $(ECO_CONFIG) --only mutants --out $(BUILD)/signoff-eco-mutants
+	$(BENCH_NICE) signoff run $(ECO_CONFIG) --only mutants --out $(BUILD)/signoff-eco-mutants
 
 # full sign-off of the ECO database and the own checks on it
 # The scan and four-state runs are called directly, so that their output stays under build/eco.
