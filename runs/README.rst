@@ -53,6 +53,7 @@ r19    364f052  ECO held route  -2.2      -2.2      +7.1      0         0      8
 r19    4801c55  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      sign-off, 22 swaps
 r20    ba93470  ECO reroute     +10.3     0         +7.2      0         0      84,026      empty folder, SIGNOFF PASS
 r20    ba93470  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      empty folder, SIGNOFF OPEN
+r21    beca334  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      flow extraction, r20's DEF
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -101,3 +102,9 @@ Run r20 built release 1.3 from a clean clone of commit ba93470 with an
 empty build folder (``runs/r20-release-1.3.rst``). Its first row is
 release 1.2's configuration, its second the ECO's, both sign-off's; the
 held route repeated run r19's 13 rounds.
+
+Run r21 ran the ECO stage of commit beca334, which sweeps dead gates and
+makes its swaps in a fixed order, from run r20's build folder
+(``runs/r21-repeatable-eco.rst``). Its row is the flow's extraction after
+the SLVT fix: two runs of the edit gave byte-equal databases, and the
+final DEF equals run r20's byte for byte.

@@ -166,7 +166,12 @@ limit with an own proof standing in), and every own script passing on
 both. `make signoff` builds release 1.2, then the ECO, and runs both
 configurations with every own check on each; `make -j2 signoff` signs off
 release 1.2 while the ECO stage builds (run r20: 5 h 32 min in all, with
-rehearsals beside it).
+rehearsals beside it). Since commit beca334 the ECO stage gives the same
+database in every run (run r21): run r20's `eco_guided.odb` had differed
+from r19's in object numbers that followed memory addresses. Rerun from
+r20's build folder, the stage gave r20's final DEF byte for byte and views
+equal to `views/1.3`, so release 1.3's figures stand for that commit; its
+clean-checkout run stays r20's.
 
 For release 1.2 the block is signed off (run r14). Closed: the specification and
 interface, the bit-exact reference model, the RTL of every unit at full
@@ -202,7 +207,7 @@ report now reads sign-off's slack to 0.1 ps.
 Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
-CI (`.ci/run`) runs `make -j4 test THREADS=12`, which adds the ECO
+CI (`.ci/run`) runs `make -j6 test THREADS=12`, which adds the ECO
 configuration's lock, design, bench, coverage and mutants, the patched
 copy's model and case checks, and the self-test of the ECO's cone proof
 (`make prove-check`, a few seconds) beside release 1.2's. On clean clones with
@@ -229,7 +234,12 @@ self-test of the corner check, under a second), a clean clone passed in
 1,633 s beside the ECO's views and sign-off (run r19; synthesis 637 s,
 placement 760 s, repair 57 s). At commit ba93470 a clean clone passed in
 2,270 s at the lowest priority beside release 1.2's detailed route in run
-r20, so that figure too says nothing about an idle machine. The flow's ECO stage and both configurations'
+r20, so that figure too says nothing about an idle machine. Since commit
+0cac9bd, `make test` starts the flow first and runs the four sign-off
+benches at `nice -n 10`, with six jobs: a clean clone passed in 2,048 s
+with nothing else running (run r21), with synthesis 860 s and placement
+871 s, on a day when synthesis alone took 770 s (489 s in run r15), so the
+benches cost synthesis about 90 s where they had cost about 170. The flow's ECO stage and both configurations'
 full sign-off run only in `make signoff` and `make eco-signoff`, never in
 CI.
 
@@ -286,4 +296,4 @@ NumPy, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make prove-check`, `make corner-check` | self-tests of `eco/prove_cone.py` and `eco/corner_check.py` on hand-written cases under `tests/cases/` |
 
 A stage reruns when the content of its scripts or inputs changes. `.ci/run`
-installs what it needs and calls `make -j4 test THREADS=12`.
+installs what it needs and calls `make -j6 test THREADS=12`.
