@@ -88,7 +88,9 @@ ECO_ROUTE_ROUNDS ?= 20
 ifeq ($(ECO_ROUTE),held)
 # ECO_ROUTE_FIRST_ROUND=N resumes at round N from the database and the net list that round N-1 wrote.
 ECO_ROUTE_FIRST_ROUND ?= 1
-$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route_held.py eco/corner_check.py
+$(ECO_STAMPS)/route.sum: eco/route_held.py eco/corner_check.py FORCE
+	$(eco_stamp)
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb $(ECO_STAMPS)/route.sum
 	rm -f $@
 	@if [ $(ECO_ROUTE_FIRST_ROUND) -eq 1 ]; then \
 	  rm -f $(ECO_DIR)/reports/eco_released_nets.txt $(ECO_DIR)/reports/eco_reroute_round*.txt $(ECO_DIR)/held/round*.odb; \
@@ -105,7 +107,9 @@ $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route_held.py eco/corne
 	done; \
 	echo "eco route: round $(ECO_ROUTE_ROUNDS) asked for another round"; exit 1
 else
-$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb eco/route.tcl
+$(ECO_STAMPS)/route.sum: eco/route.tcl FORCE
+	$(eco_stamp)
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_guided.odb $(ECO_STAMPS)/route.sum
 	rm -f $(ECO_PINS) $@
 	@export ECO_ROUTE_ALL=$(ECO_ROUTE_ALL); \
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
@@ -123,7 +127,9 @@ endif
 # supplies, final database, netlist and extraction, as in the release's ECO stage, then SLVT
 # swaps on the paths that the extracted wires leave under 2 ps
 eco-final: $(ECO_DIR)/final.odb
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_routed.odb flow/eco_finish.tcl eco/fix.tcl
+$(ECO_STAMPS)/final.sum: flow/eco_finish.tcl eco/fix.tcl FORCE
+	$(eco_stamp)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_routed.odb $(ECO_STAMPS)/final.sum
 	$(ECO_RUN) $(OPENROAD) flow/eco_finish.tcl > $(ECO_DIR)/logs/finish.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/finish.log; rm -f $@; exit 1; }
 	$(ECO_RUN) $(OPENROAD) eco/fix.tcl > $(ECO_DIR)/logs/fix.log 2>&1 \
