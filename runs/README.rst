@@ -54,6 +54,7 @@ r19    4801c55  ECO SLVT fix    +7.5      0         +7.1      0         0      8
 r20    ba93470  ECO reroute     +10.3     0         +7.2      0         0      84,026      empty folder, SIGNOFF PASS
 r20    ba93470  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      empty folder, SIGNOFF OPEN
 r21    beca334  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      flow extraction, r20's DEF
+r21    18ec8d2  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      sign-off, SIGNOFF OPEN
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -105,6 +106,7 @@ held route repeated run r19's 13 rounds.
 
 Run r21 ran the ECO stage of commit beca334, which sweeps dead gates and
 makes its swaps in a fixed order, from run r20's build folder
-(``runs/r21-repeatable-eco.rst``). Its row is the flow's extraction after
-the SLVT fix: two runs of the edit gave byte-equal databases, and the
-final DEF equals run r20's byte for byte.
+(``runs/r21-repeatable-eco.rst``). Its first row is the flow's extraction
+after the SLVT fix: two runs of the edit gave byte-equal databases, and
+the final DEF equals run r20's byte for byte. Its second is sign-off's on
+that database at commit 18ec8d2, with the same two open items as run r20.

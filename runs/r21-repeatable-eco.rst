@@ -6,8 +6,9 @@ r19's in 10,873 bytes of one object table, and the corner report listed
 its clashes in a different order from run to run. This run finds the
 cause of both, mends them (commit beca334), and shows on the ECO stage
 that every result that the release hands on stays as in run r20. It also
-tries sign-off's ``equiv`` again and changes the order of CI's jobs
-(commit 0cac9bd).
+tries sign-off's ``equiv`` again, changes the order of CI's jobs (commit
+0cac9bd), and makes the route and final stages follow their scripts'
+content rather than their dates (commit 18ec8d2).
 
 All runs used 12 threads on the 15-core machine. Routing and placement
 took 9% to 40% longer than in runs r19 and r20 for the same work (below),
@@ -74,9 +75,39 @@ machine:
 * The rebuilt LEF and Liberty views equal ``views/1.3`` but for the
   header line that ``make views-release`` adds.
 
-So the figures of release 1.3 (run r20) stand for commit beca334 too. The
-release run itself stays r20's at commit ba93470: this run started the ECO
-stage from r20's build folder, not from an empty one.
+Sign-off of that database
+-------------------------
+
+Before the sign-off, the clone was brought to commit 749fc37 by ``git
+pull``, and ``make eco-signoff`` began to route again: the route and final
+rules depended on the dates of their scripts, which the checkout had
+renewed, where every other stage depends on a stamp of their content. It
+was stopped at once, having removed ``eco_routed.odb`` and the round lists.
+Commit 18ec8d2 gives both rules content stamps, as the other stages have.
+In the clone, ``eco_routed.odb`` was put back from run r20's build (the
+same wiring; sign-off does not read it, and ``final.odb``, built from this
+run's route, was kept), the two new stamps were written with the scripts'
+checksums and a date before ``final.odb``, and ``make eco-signoff
+THREADS=12`` at commit 18ec8d2 then went straight to the GDS, the views and
+sign-off, without routing again.
+
+It ended with exit status 0 after 1,448 s. ``signoff run
+signoff/kainji_eq_eco.toml`` gave SIGNOFF OPEN with 29 checks passed, open
+only ``equiv`` (the same register) and the ``nets_rerouted`` goal (2,505),
+both under their rows in ``signoff/pending``, and ``antenna``, ``levels``
+and ``faults`` not applicable. Its figures are run r20's: setup +7.5 ps at
+SS, hold +7.1 ps at FF, 0 router markers, 0 DRC errors in the sampled
+windows, IR drop 1.47%, 82.6 mW, clock skew 41.6 ps, port skew 23.1 ps,
+954 cells added and 257 removed, and ``record`` passed against
+``runs/signoff.csv`` (run without ``--record``). Every own check passed:
+scan shift of 16 chains (1,482 cycles), the four-state reset run, gated
+flops 99.02%, SLVT 1.11%, the clocks, floorplan, fill and decap (88.6%)
+checks, and ``make eco-prove`` (the register equal by BDDs, and different
+with its D driver inverted).
+
+So the figures of release 1.3 (run r20) stand for commits beca334 and
+18ec8d2 too. The release run itself stays r20's at commit ba93470: this
+run started the ECO stage from r20's build folder, not from an empty one.
 
 equiv
 -----

@@ -170,8 +170,11 @@ rehearsals beside it). Since commit beca334 the ECO stage gives the same
 database in every run (run r21): run r20's `eco_guided.odb` had differed
 from r19's in object numbers that followed memory addresses. Rerun from
 r20's build folder, the stage gave r20's final DEF byte for byte and views
-equal to `views/1.3`, so release 1.3's figures stand for that commit; its
-clean-checkout run stays r20's.
+equal to `views/1.3`, and `make eco-signoff` at commit 18ec8d2 on that
+database gave SIGNOFF OPEN with 29 checks passed, the same two open items
+and every figure of run r20, with every own check passing. Release 1.3's
+figures therefore stand for those commits; its clean-checkout run stays
+r20's.
 
 For release 1.2 the block is signed off (run r14). Closed: the specification and
 interface, the bit-exact reference model, the RTL of every unit at full
