@@ -142,6 +142,10 @@ idle machine. Synthesis alone in the same clone right after (``make
 build/kainji_eq/synth.v``, nothing else running) took 770 s, of which ABC
 634 s, against 489 s in run r15.
 
+A clean clone of commit 18ec8d2, the last that changes anything that CI
+runs, passed ``.ci/run`` in 2,026 s later the same day, with synthesis
+859 s.
+
 So the benches beside it now cost synthesis about 90 s (860 against 770),
 where the order before cost about 170 s (658 against 489 at commit
 8b9fc19); but the machine ran about 1.5 times slower on synthesis and

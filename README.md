@@ -242,7 +242,8 @@ r20, so that figure too says nothing about an idle machine. Since commit
 benches at `nice -n 10`, with six jobs: a clean clone passed in 2,048 s
 with nothing else running (run r21), with synthesis 860 s and placement
 871 s, on a day when synthesis alone took 770 s (489 s in run r15), so the
-benches cost synthesis about 90 s where they had cost about 170. The flow's ECO stage and both configurations'
+benches cost synthesis about 90 s where they had cost about 170. A clean
+clone of commit 18ec8d2 passed in 2,026 s the same day (synthesis 859 s). The flow's ECO stage and both configurations'
 full sign-off run only in `make signoff` and `make eco-signoff`, never in
 CI.
 
