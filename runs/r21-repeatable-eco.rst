@@ -112,7 +112,7 @@ run started the ECO stage from r20's build folder, not from an empty one.
 equiv
 -----
 
-The notice that 'tool:' rows should be tried again was followed:
+The 'tool:' row was tried again:
 ``signoff run signoff/kainji_eq_eco.toml --only equiv`` on run r20's ECO
 database, with signoff 1.6d, left the same register
 (``u_ffe.g_coeff[1].u_update.product_sum[0]``) undecided in 68 s. The
