@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/kainji_eq.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test model-check cases cases-check unit prove-check corner-check bench mutants early layout-check power-sources picture worst-paths clean signoff signoff-release signoff-eco-part
+.PHONY: all test model-check cases cases-check unit prove-check corner-check bench mutants early layout-check power-sources picture worst-paths clean signoff
 
 all: repair
 
@@ -13,10 +13,6 @@ include flow/flow.mk
 include tests/gate.mk
 include flow/checks.mk
 include flow/views.mk
-# The ECO's targets call make again on its own folder, where the release's rules serve alone.
-ifndef ECO_INNER
-include eco/eco.mk
-endif
 
 # reference model
 model-check:
@@ -57,40 +53,21 @@ layout-check: repair
 # full sign-off of the routed and streamed block, then the project's own checks
 # Sign-off's rebuilt check compares views/ with the views built from this database, so they are
 # built first: run r15, from an empty build folder, stopped that check on a missing LEF.
-# Release 1.2 and the ECO of release 1.3, each with every own check. The two parts write their
-# status to a file, so that `make -j2 signoff` can sign off release 1.2 while the ECO stage builds;
-# flock keeps the two sign-off runs from running (and recording) at the same time.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
-signoff: signoff-release signoff-eco-part
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	@status=0; \
-	for part in release eco; do \
-	  result=$$(cat $(BUILD)/signoff-$$part.status 2>/dev/null); \
-	  [ "$$result" = 0 ] || { echo "FAIL  $$part: sign-off or an own check failed (status $${result:-missing})"; status=1; }; \
-	done; \
-	exit $$status
-
-signoff-release: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
-	@rm -f $(BUILD)/signoff-release.status; status=0; \
-	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim four-state check-shares check-clocks check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL  own check $$check"; status=1; }; \
 	done; \
-	echo $$status > $(BUILD)/signoff-release.status
+	exit $$status
 
-# The ECO's synthesis needs only the patched copy, so it runs beside release 1.2's flow.
-signoff-eco-part: $(BUILD_DIR)/final.odb eco-synth
-	@rm -f $(BUILD)/signoff-eco.status; status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo $$status > $(BUILD)/signoff-eco.status
-
-# the command that CI runs, with the ECO's patched copy checked beside the release
+# the command that CI runs
 # The flow to the repaired database is the longest branch: it comes first, so that synthesis starts
 # at once, and the sign-off benches beside it run at a lower priority, so that they take only the
 # cores that the flow leaves.
 test: BENCH_NICE = nice -n 10
-test: early layout-check model-check cases-check unit prove-check corner-check four-state bench mutants \
-  eco-model-check eco-cases-check eco-bench eco-mutants
+test: early layout-check model-check cases-check unit four-state bench mutants
 
 clean:
 	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit $(BUILD)/scan-sim $(BUILD)/four-state

@@ -61,7 +61,7 @@
       "+test=return",
       "+test=absent",
       "+test=registers",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=soft_scale"
     ]
   },
   "spec": "doc/spec.rst",

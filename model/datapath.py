@@ -1,7 +1,7 @@
 """Data path of kainji_eq, stepped once per advancing cycle."""
 
 from timing import (
-    CAPTURE_AT, DELAY_WORDS, DET_H_AT, FFE_TAPS_AT, HANDOFF_AT, MAIN_LOAD_AT, OUT_AT,
+    ACS_AT, CAPTURE_AT, DELAY_WORDS, DET_H_AT, FFE_TAPS_AT, HANDOFF_AT, MAIN_LOAD_AT, OUT_AT,
     PRESENT_FIRST, PRESENT_LAST, PRESENT_MIN, TRK_ADD_AT, TRK_ERROR_AT, TRN_ADD_AT,
     TRN_ERROR_AT, TRN_TAPS_AT, UNDEFINED_WORDS,
 )
@@ -80,11 +80,32 @@ def ffe_lanes(taps, prev, cur, nxt, lanes=range(16)):
     return out
 
 
+def soft_magnitude(gap, code):
+    return min(15, abs(gap) >> (1 + code))
+
+
+def soft_values(decisions, gaps, codes):
+    soft = []
+    for i in range(16):
+        magnitude = soft_magnitude(gaps[i], codes[i])
+        if (decisions >> i) & 1:
+            soft.append(magnitude)
+        else:
+            soft.append(-max(magnitude, 1))
+    return soft
+
+
+def soft_cycle(word, lane):
+    """Main-frame cycle whose SOFT code scales lane `lane` of word `word`."""
+    return word + ACS_AT + (10 + lane) // 2
+
+
 def detect_block(ys, start_bit, h0, h1, h2, forced=None, wide=False):
     """Two-state detector over one 32-step block.
 
     ys holds the FFE outputs of steps 0..31, start_bit is a[n-2] of step 0 (+1/-1),
-    forced gives the known symbol of a step or 0. Returns (decisions, soft values).
+    forced gives the known symbol of a step or 0. Returns the decisions and |D| of
+    steps 8..23, which the output register scales into soft values.
     """
     # path bit k + 2 is the symbol of step k, bit 1 the state before step 0
     base = 1 if start_bit > 0 else 0
@@ -92,7 +113,7 @@ def detect_block(ys, start_bit, h0, h1, h2, forced=None, wide=False):
     path_minus = base
     metric_plus = 0
     metric_minus = 0
-    magnitudes = [0] * 16
+    gaps = [0] * 16
 
     for k in range(32):
         y = ys[k]
@@ -143,7 +164,7 @@ def detect_block(ys, start_bit, h0, h1, h2, forced=None, wide=False):
             spread = metric_minus - metric_plus
             if not wide:
                 spread = sext(spread, 10)
-            magnitudes[k - 8] = min(15, abs(spread) >> 3)
+            gaps[k - 8] = abs(spread)
 
     if wide:
         final_plus = metric_plus <= metric_minus
@@ -151,13 +172,7 @@ def detect_block(ys, start_bit, h0, h1, h2, forced=None, wide=False):
         final_plus = sext(metric_plus - metric_minus, 10) <= 0
     path = path_plus if final_plus else path_minus
     decisions = (path >> 10) & 0xFFFF
-    soft = []
-    for i in range(16):
-        if (decisions >> i) & 1:
-            soft.append(magnitudes[i])
-        else:
-            soft.append(-max(magnitudes[i], 1))
-    return decisions, soft
+    return decisions, gaps
 
 
 class LiveBurst:
@@ -216,6 +231,7 @@ class Datapath:
         self.load_word = 0
         self.y = {}
         self.decided = {}
+        self.soft_codes = {}
         self.error_sign = {}
         self.masks = {}
 
@@ -414,8 +430,12 @@ class Datapath:
         mu_channel = (step >> 12) & 7
         return [s << mu_ffe for s in sums[:k_taps]] + [s << mu_channel for s in sums[k_taps:]]
 
-    def _main_cycle(self, main_word, step, pattern):
+    def lane_codes(self, word):
+        return [self.soft_codes[soft_cycle(word, i)] for i in range(16)]
+
+    def _main_cycle(self, main_word, step, pattern, soft):
         k_taps = self.taps
+        self.soft_codes[main_word] = soft
         tag = self.tags.get(main_word, 0) if main_word >= 0 else 0
         self._main_tag(main_word, tag)
 
@@ -476,11 +496,14 @@ class Datapath:
         word = main_word + 1 - OUT_AT
         out_tag = self.tags.get(word, 0) if word >= 0 else 0
         result = self.decided.get(word)
+        if result is not None:
+            decisions, gaps = result
+            result = decisions, soft_values(decisions, gaps, self.lane_codes(word))
         return result, out_tag & 1, (out_tag >> 1) & 1, event
 
     # one advancing cycle -------------------------------------------------
 
-    def advance(self, word, load_entry, step, pattern):
+    def advance(self, word, load_entry, step, pattern, soft):
         """Step the cycle in which the input register holds word; returns output and event."""
         now = self.cycle
         self.samples[now] = word
@@ -501,7 +524,7 @@ class Datapath:
             for unit, inc in zip(self.trainer, incs or [0] * (self.taps + 2)):
                 unit.advance(inc)
 
-        result = self._main_cycle(now - DELAY_WORDS, step, pattern)
+        result = self._main_cycle(now - DELAY_WORDS, step, pattern, soft)
 
         # old words
         stale = now - DELAY_WORDS - 40
@@ -509,5 +532,6 @@ class Datapath:
         self.tags.pop(stale, None)
         self.y.pop(stale, None)
         self.decided.pop(stale, None)
+        self.soft_codes.pop(stale, None)
         self.cycle = now + 1
         return result

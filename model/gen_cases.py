@@ -12,13 +12,14 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Air, OnuChannel, pack_samples, preamble_symbols  # noqa: E402
+from datapath import tap_word  # noqa: E402
 from kainji_model import (  # noqa: E402
     PATTERN_RESET, REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_ID, REG_PATTERN,
-    REG_QUEUE, REG_STATUS, REG_STEP, REG_TIME, KainjiModel, burst_last_word,
+    REG_QUEUE, REG_SOFT, REG_STATUS, REG_STEP, REG_TIME, KainjiModel, burst_last_word,
 )
 from timing import DELAY_WORDS, HALF_RANGE, LATENCY, QUEUE_DEPTH, TIME_MASK  # noqa: E402
 
-REG_UNMAPPED = 0x02
+REG_UNMAPPED = 0x0B
 
 VALID_RATE = 12.4416 / 16
 RESET_CLOCKS = 8
@@ -925,7 +926,7 @@ def case_registers(builder):
 
 def case_reset_start(builder):
     onus = [0xE1, 0xE2]
-    everything = [REG_ID, REG_STEP, REG_PATTERN, REG_STATUS, REG_TIME, REG_ANNOUNCE,
+    everything = [REG_ID, REG_STEP, REG_SOFT, REG_PATTERN, REG_STATUS, REG_TIME, REG_ANNOUNCE,
                   REG_BURSTS, REG_GUARD, REG_QUEUE]
 
     def after_reset():
@@ -967,6 +968,142 @@ def case_reset_start(builder):
     after_reset()
 
 
+# ONU, peak sample level and h0 of the soft_scale bursts
+SOFT_ONUS = [(0x5A, 29.0, 0x20), (0x5B, 29.0, 0x18), (0x5C, 20.0, 0x0C), (0x5D, 14.0, 0x10)]
+
+
+def _switch_soft(builder, code, after, before, stall=0):
+    """Write SOFT once word `after` has left the ACS stages and before word `before` enters.
+
+    With `stall`, smp_valid is low for that many clocks from the write's header on, so the
+    write executes inside a run of clocks without advance.
+    """
+    builder.run_until(lambda: builder.time >= after + DELAY_WORDS + 20)
+    builder.valid_script = [0] * stall
+    builder.write_reg(REG_SOFT, code)
+    advancing = 0
+    while builder.model.soft != code:
+        advancing = builder.model.adv
+        builder.tick()
+    first = builder.time - DELAY_WORDS
+    if not after + 19 < first <= before + 12 or (stall and advancing):
+        raise RuntimeError("%s: SOFT switched at main cycle %d" % (builder.name, first))
+    builder.read_reg(REG_SOFT)
+    builder.drain()
+    return first
+
+
+def _soft_execute(builder, code):
+    """Time base and advance of the execute clock of a SOFT write offered now."""
+    probe = builder.fork()
+    probe.write_reg(REG_SOFT, code)
+    advancing = 0
+    while probe.model.soft != code:
+        advancing = probe.model.adv
+        probe.tick()
+    return probe.time - 1, advancing
+
+
+def _soft_write_when(builder, code, accept):
+    """Offer a SOFT write in the first clock whose execute clock `accept` takes.
+
+    Returns the advancing cycle the write counts in, which for a clock without advance is
+    the one before it.
+    """
+    while not accept(*_soft_execute(builder, code)):
+        builder.tick()
+    builder.write_reg(REG_SOFT, code)
+    builder.run_until(lambda: builder.model.soft == code)
+    executed = builder.time - 1
+    builder.read_reg(REG_SOFT)
+    builder.drain()
+    return executed
+
+
+def case_soft_scale(builder):
+    start(builder)
+    builder.regs([REG_SOFT])
+
+    # stored words with their own h0, main cursor set for the ONU's level
+    onus = []
+    for onu, level, h0 in SOFT_ONUS:
+        channel = OnuChannel(builder.rng, peak=level)
+        builder.onus[onu] = channel
+        cursor = min(127, int(round(64 * h0 / channel.response[1])))
+        builder.write_taps(onu, tap_word([0, cursor], h0, 0, 0))
+        onus.append(onu)
+    builder.drain()
+
+    # every code over one burst of each ONU, first visits at the reset code
+    # Each group starts 40 words after the last word of the one before, which leaves the
+    # SOFT write a window of about 20 advancing cycles. The change to code 3 executes in a
+    # run of clocks without advance.
+    last = None
+    for code in (2, 0, 1, 3):
+        order = list(onus)
+        builder.rng.shuffle(order)
+        preamble = (40, 48) if last is None else (16, 24)
+        plan = builder.random_plan(4, order, preamble=preamble, payload=(16, 30), guard=(24, 30))
+        plan[0]["guard"] = 40
+        scheduled = builder.traffic(plan, lead=(40, 60))
+        if last is not None:
+            _switch_soft(builder, code, last, scheduled[0]["start"], 16 if code == 3 else 0)
+        last = scheduled[-1]["last"]
+
+    # code 3 to 0 while the payload of a burst is in the ACS stages
+    burst = builder.traffic([{"onu": onus[0], "lane": 9, "preamble": 16, "payload": 60,
+                              "guard": 40}])[0]
+    delim = burst["start"] + burst["preamble"]
+    first = _switch_soft(builder, 0, delim + 10, delim + 50)
+    if not delim <= first - 19 < first - 13 <= burst["last"]:
+        raise RuntimeError("%s: mixed words outside the payload" % builder.name)
+
+    # back to 3 in a clock without advance, later in the same payload
+    builder.run_until(lambda: builder.time >= delim + DELAY_WORDS + 45)
+    first = _soft_write_when(builder, 3, lambda time, advancing: not advancing) + 1 - DELAY_WORDS
+    if not delim <= first - 19 < first - 13 <= burst["last"]:
+        raise RuntimeError("%s: stalled write outside the payload" % builder.name)
+    builder.flush()
+
+    # 0x12 shares the low four address bits with SOFT and must leave it alone
+    builder.write_reg(0x12, 0x00000001)
+    builder.regs([REG_SOFT, 0x12])
+
+    # two bursts eight words apart, so a single advancing cycle gives each its own code
+    pair = builder.traffic([
+        {"onu": onus[1], "lane": 0, "preamble": 16, "payload": 24, "guard": 40},
+        {"onu": onus[2], "lane": 0, "preamble": 16, "payload": 24, "guard": 7}])
+    window = pair[0]["last"] + 275
+    if window != pair[1]["start"] + 267:
+        raise RuntimeError("%s: pair is not eight words apart" % builder.name)
+    builder.run_until(lambda: builder.time >= window - 4)
+    executed = _soft_write_when(builder, 0, lambda time, advancing: time >= window)
+    if executed != window:
+        raise RuntimeError("%s: SOFT write counts in cycle %d" % (builder.name, executed))
+    builder.flush()
+
+    # reset from code 0, then a burst at the reset code
+    builder.reset(low=4, valid=1)
+    builder.read_reg(REG_SOFT)
+    builder.wait_init()
+    builder.drain()
+    builder.traffic([{"onu": onus[0], "lane": 4, "preamble": 40, "payload": 40, "guard": 40}])
+    builder.flush()
+    builder.write_reg(REG_SOFT, 1)
+    builder.regs([REG_SOFT])
+
+    # reset from code 1 with a write offered in clock 0 after it
+    builder.reset(low=4, valid=1)
+    builder.write_reg(REG_SOFT, 0)
+    builder.read_reg(REG_SOFT)
+    builder.wait_init()
+    builder.drain()
+    builder.traffic([{"onu": onus[0], "lane": 12, "preamble": 40, "payload": 40,
+                      "guard": 40}])
+    builder.flush()
+    builder.regs([REG_SOFT])
+
+
 CASES = [
     ("workload", case_workload, 1),
     ("reset_idle", case_reset_idle, 2),
@@ -980,6 +1117,7 @@ CASES = [
     ("absent", case_absent, 10),
     ("registers", case_registers, 11),
     ("reset_start", case_reset_start, 12),
+    ("soft_scale", case_soft_scale, 13),
 ]
 
 

@@ -9,6 +9,7 @@ from timing import (
 # register map
 REG_ID = 0x00
 REG_STEP = 0x01
+REG_SOFT = 0x02
 REG_PATTERN = 0x03
 REG_STATUS = 0x04
 REG_TIME = 0x05
@@ -20,6 +21,7 @@ REG_QUEUE = 0x09
 STEP_RESET = 0x00002266
 H0_DEFAULT = 0x20
 PATTERN_RESET = 0x135F
+SOFT_RESET = 2
 STEP_FIELDS = 0x7777
 
 # STATUS bits
@@ -108,6 +110,7 @@ class KainjiModel:
         # registers
         self.step = STEP_RESET
         self.pattern = PATTERN_RESET
+        self.soft = SOFT_RESET
         self.status = 0
         self.accepted = 0
         self.rejected = 0
@@ -151,6 +154,8 @@ class KainjiModel:
             return 0x4B450100 | self.taps
         if address == REG_STEP:
             return self.step
+        if address == REG_SOFT:
+            return self.soft
         if address == REG_PATTERN:
             return self.pattern
         if address == REG_STATUS:
@@ -209,6 +214,7 @@ class KainjiModel:
         advancing = self.adv
         step = self.step
         pattern = self.pattern
+        soft = self.soft
         events = 0
 
         # absent event from the capture in the previous clock
@@ -247,7 +253,7 @@ class KainjiModel:
             if self.hold is not None and self.hold.start == now:
                 load = self.hold
             result, first, last, capture = self.datapath.advance(
-                self.input_word, load, step, pattern)
+                self.input_word, load, step, pattern, soft)
             self.dec_out = (result, first, last)
             self.dec_valid = 1
             self.pulses += 1
@@ -397,6 +403,8 @@ class KainjiModel:
         data = self.words[1]
         if address == REG_STEP:
             self.step = data & STEP_FIELDS
+        elif address == REG_SOFT:
+            self.soft = data & 3
         elif address == REG_PATTERN:
             self.pattern = data & 0xFFFF
         elif address == REG_STATUS:

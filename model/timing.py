@@ -30,6 +30,7 @@ PRESENT_MIN = 12
 DELAY_WORDS = 256        # M = T - 256
 FFE_TAPS_AT = 2          # main taps sampled for word t
 DET_H_AT = 6             # detector block t uses h of this cycle
+ACS_AT = 7               # ACS stage s of block t works during M = t + 7 + s
 TRK_ERROR_AT = 24        # tracking error of word t, with h of this cycle
 TRK_ADD_AT = 26          # tracking sign products of word t added at the end of this cycle
 OUT_AT = 25              # output register holds word t

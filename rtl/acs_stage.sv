@@ -11,6 +11,7 @@ module acs_stage #(
   input  logic         rst,
   input  logic         scan_en,
   input  logic         adv,
+  input  logic [1:0]   soft_scale,
   input  logic [35:0]  candidates_in,
   input  logic [5:0]   pred_in,
   input  logic [3:0]   select_in,
@@ -23,6 +24,7 @@ module acs_stage #(
   input  logic [31:0]  known_in,
   input  logic [31:0]  window_in,
   input  logic [63:0]  soft_in,
+  input  logic [4:0]   gap_high_in,
   output logic [35:0]  candidates_out,
   output logic [5:0]   pred_out,
   output logic [3:0]   select_out,
@@ -33,7 +35,8 @@ module acs_stage #(
   output logic [31:0]  forced_out,
   output logic [31:0]  known_out,
   output logic [31:0]  window_out,
-  output logic [63:0]  soft_out
+  output logic [63:0]  soft_out,
+  output logic [4:0]   gap_high_out
 );
 
   localparam int FIRST = 2 * STAGE;
@@ -73,19 +76,31 @@ module acs_stage #(
   localparam int KNOWN_AT = FORCED_AT + FORCED_BITS;
   localparam int WINDOW_AT = KNOWN_AT + FORCED_BITS;
   localparam int SOFT_AT = WINDOW_AT + 2 * KEPT;
-  localparam int WIDTH = SOFT_AT + 4 * DONE;
+  localparam int HIGH_AT = SOFT_AT + 4 * DONE;
+  localparam int HIGH_BITS = FIRST_LIVE ? 5 : 0;
+  localparam int WIDTH = HIGH_AT + HIGH_BITS;
 
-  // |gap| >> 3 from the one's complement of a negative gap
-  function automatic logic [3:0] soft_magnitude(input logic [8:0] gap);
-    logic [7:0] size;
-    logic       round;
-
-    size = gap[8] ? ~gap[7:0] : gap[7:0];
-    round = gap[8] & (&size[2:0]);
-    if (size[7] || (round && (&size[6:3])))
+  // |gap| >> (1 + scale) from the one's complement of a negative gap. A negative gap rounds up
+  // when the bits shifted out are all ones, which gives the shift of the true magnitude. Each
+  // shift saturates and rounds on its own and the code selects last: the gap is the latest
+  // signal of the stage and the code is static, so the select adds one gate to the loop's paths.
+  function automatic logic [3:0] saturate(input logic [7:0] shifted, input logic round);
+    if ((|shifted[7:4]) || (round && (&shifted[3:0])))
       return 4'd15;
     else
-      return size[6:3] + 4'(round);
+      return shifted[3:0] + 4'(round);
+  endfunction
+
+  function automatic logic [3:0] soft_magnitude(input logic [8:0] gap, input logic [1:0] scale);
+    logic [7:0]      size;
+    logic [3:0][3:0] by_code;
+
+    size = gap[8] ? ~gap[7:0] : gap[7:0];
+    by_code[0] = saturate({1'b0, size[7:1]}, gap[8] & size[0]);
+    by_code[1] = saturate({2'b0, size[7:2]}, gap[8] & (&size[1:0]));
+    by_code[2] = saturate({3'b0, size[7:3]}, gap[8] & (&size[2:0]));
+    by_code[3] = saturate({4'b0, size[7:4]}, gap[8] & (&size[3:0]));
+    return by_code[scale];
   endfunction
 
   // Steps 0 to 7 lie in the word before ours and steps 24 to 31 in the word after. During this
@@ -222,12 +237,17 @@ module acs_stage #(
   end
 
   // soft values
+  // The gap of step FIRST comes with the loop's latest signals. It is registered as it is, low
+  // bits in its lane's field and high bits after the register's last field, and the next stage
+  // scales it, so that the code select stays off the loop.
   always_comb begin
     soft_last = soft_in;
+    if (NEWER_LIVE)
+      soft_last[NEWER_LANE*4 +: 4] = soft_magnitude({gap_high_in, soft_in[NEWER_LANE*4 +: 4]}, soft_scale);
     if (PRIOR_LIVE)
-      soft_last[PRIOR_LANE*4 +: 4] = soft_magnitude(gap_start);
+      soft_last[PRIOR_LANE*4 +: 4] = soft_magnitude(gap_start, soft_scale);
     if (FIRST_LIVE)
-      soft_last[FIRST_LANE*4 +: 4] = soft_magnitude(gap_mid);
+      soft_last[FIRST_LANE*4 +: 4] = gap_mid[3:0];
   end
 
   // stage register
@@ -253,11 +273,15 @@ module acs_stage #(
     end
     for (int j = 0; j < 4 * DONE; j++)
       stage_d[SOFT_AT + j] = soft_last[j];
+    for (int j = 0; j < HIGH_BITS; j++)
+      stage_d[HIGH_AT + j] = gap_mid[4 + j];
   end
 
+  // The high gap bits join the last slice, so that the slices and their clock gates stay.
   delay_pipe #(
     .WIDTH (WIDTH),
-    .DEPTH (1)
+    .DEPTH (1),
+    .EXTRA (HIGH_BITS)
   ) u_register (
     .clk     (clk),
     .rst     (rst),
@@ -295,6 +319,9 @@ module acs_stage #(
     end
     for (int j = 0; j < 4 * DONE; j++)
       soft_out[j] = stage_q[SOFT_AT + j];
+    gap_high_out = '0;
+    for (int j = 0; j < HIGH_BITS; j++)
+      gap_high_out[j] = stage_q[HIGH_AT + j];
   end
 
 endmodule

@@ -2,7 +2,8 @@
 module delay_pipe #(
   parameter int WIDTH      = 16,
   parameter int DEPTH      = 1,
-  parameter bit RESETTABLE = 1'b0
+  parameter bit RESETTABLE = 1'b0,
+  parameter int EXTRA      = 0
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -13,8 +14,10 @@ module delay_pipe #(
 );
 
   // stage k (from 1) is din delayed by k advancing cycles, in bits k*WIDTH-1 down to (k-1)*WIDTH
-  localparam int SLICES = (WIDTH + 63) / 64;
-  localparam int SLICE  = (WIDTH + SLICES - 1) / SLICES;
+  // the last EXTRA bits join the last slice and leave the slicing as it is without them
+  localparam int BASE   = WIDTH - EXTRA;
+  localparam int SLICES = (BASE + 63) / 64;
+  localparam int SLICE  = (BASE + SLICES - 1) / SLICES;
   localparam int GROUP  = SLICES > 1 ? 1 : 64 / WIDTH;
   localparam int GATES  = (DEPTH + GROUP - 1) / GROUP;
 
@@ -29,7 +32,7 @@ module delay_pipe #(
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       localparam int LOW  = s * SLICE;
-      localparam int HIGH = LOW + SLICE < WIDTH ? LOW + SLICE - 1 : WIDTH - 1;
+      localparam int HIGH = LOW + SLICE < BASE ? LOW + SLICE - 1 : WIDTH - 1;
 
       logic gclk;
 

@@ -51,6 +51,7 @@ module kainji_eq #(
   logic [15:0]  step;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]  pattern;
+  logic [1:0]   soft_scale;
 
   // MAC tap-store access
   logic         mac_req;
@@ -167,6 +168,7 @@ module kainji_eq #(
     .mac_rdata     (mac_rdata),
     .step          (step),
     .pattern       (pattern),
+    .soft_scale    (soft_scale),
     .evt_late      (evt_late),
     .evt_far       (evt_far),
     .evt_overlap   (evt_overlap),
@@ -296,23 +298,24 @@ module kainji_eq #(
   );
 
   mlse u_mlse (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .adv       (adv_det),
-    .y_data    (y_data),
-    .y_delim   (y_delim),
-    .y_last    (y_last),
-    .y_lane    (y_lane),
-    .h0        (h0),
-    .h1        (h1),
-    .h2        (h2),
-    .pattern   (pattern),
-    .det_dec   (det_dec),
-    .det_soft  (det_soft),
-    .det_y     (det_y),
-    .det_delim (det_delim),
-    .det_last  (det_last)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .adv        (adv_det),
+    .y_data     (y_data),
+    .y_delim    (y_delim),
+    .y_last     (y_last),
+    .y_lane     (y_lane),
+    .h0         (h0),
+    .h1         (h1),
+    .h2         (h2),
+    .pattern    (pattern),
+    .soft_scale (soft_scale),
+    .det_dec    (det_dec),
+    .det_soft   (det_soft),
+    .det_y      (det_y),
+    .det_delim  (det_delim),
+    .det_last   (det_last)
   );
 
   dec_output u_dec_output (

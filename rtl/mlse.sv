@@ -16,6 +16,7 @@ module mlse (
   input  logic [7:0]   h1,
   input  logic [7:0]   h2,
   input  logic [15:0]  pattern,
+  input  logic [1:0]   soft_scale,
   output logic [15:0]  det_dec,
   output logic [79:0]  det_soft,
   output logic [127:0] det_y,
@@ -61,6 +62,7 @@ module mlse (
   logic [31:0]  known_bus         [17];
   logic [31:0]  window_bus        [17];
   logic [63:0]  soft_bus          [17];
+  logic [4:0]   gap_high_bus      [17];
 
   // word t while word t+1 is at the input
   delay_pipe #(
@@ -176,6 +178,7 @@ module mlse (
   assign known_bus[0] = {8'b0, block_known, 2'b0};
   assign window_bus[0] = '0;
   assign soft_bus[0] = '0;
+  assign gap_high_bus[0] = '0;
 
   // ACS stages, M = t+8 to t+23
   for (genvar s = 0; s < 16; s++) begin : g_stage
@@ -194,6 +197,7 @@ module mlse (
       .rst               (rst),
       .scan_en           (scan_en),
       .adv               (adv),
+      .soft_scale        (soft_scale),
       .candidates_in     (candidates_bus[s]),
       .pred_in           (pred_bus[s]),
       .select_in         (select_bus[s]),
@@ -206,6 +210,7 @@ module mlse (
       .known_in          (known_bus[s]),
       .window_in         (window_bus[s]),
       .soft_in           (soft_bus[s]),
+      .gap_high_in       (gap_high_bus[s]),
       .candidates_out    (candidates_bus[s+1]),
       .pred_out          (pred_bus[s+1]),
       .select_out        (select_bus[s+1]),
@@ -216,7 +221,8 @@ module mlse (
       .forced_out        (forced_bus[s+1]),
       .known_out         (known_bus[s+1]),
       .window_out        (window_bus[s+1]),
-      .soft_out          (soft_bus[s+1])
+      .soft_out          (soft_bus[s+1]),
+      .gap_high_out      (gap_high_bus[s+1])
     );
   end
 

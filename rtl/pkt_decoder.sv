@@ -37,6 +37,7 @@ module pkt_decoder #(
 
   output logic [15:0] step,
   output logic [15:0] pattern,
+  output logic [1:0]  soft_scale,
 
   input  logic        evt_late,
   input  logic        evt_far,
@@ -301,7 +302,8 @@ module pkt_decoder #(
     .guard_recall  (guard_recall),
     .guard_wb      (guard_wb),
     .step          (step),
-    .pattern       (pattern)
+    .pattern       (pattern),
+    .soft_scale    (soft_scale)
   );
 
   // response

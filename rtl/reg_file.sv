@@ -29,11 +29,13 @@ module reg_file #(
   input  logic [7:0]  guard_wb,
 
   output logic [15:0] step,
-  output logic [15:0] pattern
+  output logic [15:0] pattern,
+  output logic [1:0]  soft_scale
 );
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STEP = 8'h01;
+  localparam logic [7:0] ADDR_SOFT = 8'h02;
   localparam logic [7:0] ADDR_PATTERN = 8'h03;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
   localparam logic [7:0] ADDR_TIME = 8'h05;
@@ -82,6 +84,16 @@ module reg_file #(
   end
 
   assign step = {1'b0, step_track_ch, 1'b0, step_track_ffe, 1'b0, step_train_ch, 1'b0, step_train_ffe};
+
+  // Soft-value scale, on the free clock with a hold mux, so that the enable of the setting
+  // clock gate keeps its two addresses.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      soft_scale <= 2'd2;
+    end else if (wr_en && addr == ADDR_SOFT) begin
+      soft_scale <= wr_data[1:0];
+    end
+  end
 
   // status flags, raised in the clock of a clearing write they stay set
   logic [6:0] status;
@@ -151,6 +163,7 @@ module reg_file #(
     case (addr)
       ADDR_ID: rd_data = ID_VALUE;
       ADDR_STEP: rd_data = {16'd0, step};
+      ADDR_SOFT: rd_data = {30'd0, soft_scale};
       ADDR_PATTERN: rd_data = {16'd0, pattern};
       ADDR_STATUS: rd_data = {23'd0, init_done, 1'b0, status};
       ADDR_TIME: rd_data = {8'd0, time_base};

@@ -38,7 +38,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
 
-# minimum resets from random register and macro contents, one seed each
+# Minimum resets from random register and macro contents, one seed each. The design's twelve
+# runs hold the soft-scale case, so the fifth seed is here.
 [[extra_bench]]
 top = "kainji_eq_tb"
 files = ["tb/kainji_eq_tb.sv"]
@@ -48,6 +49,7 @@ plusargs = [
   "+test=reset_start +verilator+rand+reset+2 +verilator+seed+2",
   "+test=reset_start +verilator+rand+reset+2 +verilator+seed+3",
   "+test=reset_start +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
 ]
 
 # coverage

@@ -14,6 +14,8 @@ module kainji_eq_tb;
   localparam int LATENCY = 281;
   localparam int GUARD_ADVANCES = 24;
   localparam logic [7:0] GUARD_ADDRESS = 8'h08;
+  localparam logic [7:0] SOFT_ADDRESS = 8'h02;
+  localparam logic [1:0] SOFT_RESET = 2'd2;
   localparam int TIME_MASK = 32'h00FF_FFFF;
 
   // A flag that is this many pulses overdue is reported as missing, so a flag a few
@@ -23,6 +25,7 @@ module kainji_eq_tb;
   localparam int RSP_MORE = 0;
   localparam int RSP_LAST = 1;
   localparam int RSP_GUARD = 2;
+  localparam int RSP_SOFT = 3;
 
   // dut ports
   logic        clk;
@@ -86,6 +89,7 @@ module kainji_eq_tb;
   // run control
   real   period;
   string test_name;
+  string cases_root;
   string case_dir;
   int    clocks;
   int    packet_words;
@@ -138,6 +142,8 @@ module kainji_eq_tb;
   bit          guard_seen;
   int          recall_worst;
   int          writeback_worst;
+  logic [1:0]  soft_code;
+  logic [1:0]  soft_reads [$];
   logic        first_held;
   logic        last_held;
 
@@ -179,7 +185,7 @@ module kainji_eq_tb;
     int fd;
 
     loaded = 1'b0;
-    case_dir = {"tests/cases/", test_name, "/"};
+    case_dir = {cases_root, "/", test_name, "/"};
     fd = $fopen({case_dir, "count.hex"}, "r");
     if (fd == 0) begin
       abandon({"cannot open ", case_dir, "count.hex"});
@@ -273,12 +279,23 @@ module kainji_eq_tb;
 
   task automatic execute_packet();
     logic [3:0] kind;
+    logic [7:0] address;
 
     kind = packet[0][31:28];
+    address = packet[0][7:0];
     case (kind)
       4'd1: if (packet_size == 2) announce(packet[0], packet[1]);
-      4'd3: if (packet_size == 1)
-        response_kinds.push_back(packet[0][7:0] == GUARD_ADDRESS ? RSP_GUARD : RSP_LAST);
+      4'd2: if (packet_size == 2 && address == SOFT_ADDRESS) soft_code = packet[1][1:0];
+      4'd3: if (packet_size == 1) begin
+        if (address == GUARD_ADDRESS) begin
+          response_kinds.push_back(RSP_GUARD);
+        end else if (address == SOFT_ADDRESS) begin
+          response_kinds.push_back(RSP_SOFT);
+          soft_reads.push_back(soft_code);
+        end else begin
+          response_kinds.push_back(RSP_LAST);
+        end
+      end
       4'd5: if (packet_size == 1) begin
         response_kinds.push_back(RSP_MORE);
         response_kinds.push_back(RSP_LAST);
@@ -370,6 +387,18 @@ module kainji_eq_tb;
     end
   endtask
 
+  // soft values within -15..15, signed as their decisions
+  task automatic check_soft_range();
+    logic signed [4:0] value;
+
+    for (int lane = 0; lane < 16; lane++) begin
+      value = dec_soft[lane*5 +: 5];
+      if (dec_data[lane] ? value < 0 : (value >= 0 || value == -16))
+        mismatch($sformatf("dec pulse %0d lane %0d soft value %0d with decision %b",
+                           decision_index, lane, value, dec_data[lane]));
+    end
+  endtask
+
   task automatic check_decision();
     logic [103:0] expected;
 
@@ -384,6 +413,8 @@ module kainji_eq_tb;
       if (expected[98] && dec_soft !== expected[95:16])
         mismatch($sformatf("dec pulse %0d dec_soft %h, expected %h", decision_index,
                            dec_soft, expected[95:16]));
+      if (expected[98])
+        check_soft_range();
     end else if (decision_index == decision_words) begin
       mismatch($sformatf("more than %0d dec pulses", decision_words));
     end
@@ -411,6 +442,11 @@ module kainji_eq_tb;
     guard_seen = 1'b1;
   endtask
 
+  task automatic check_soft_read(logic [31:0] value, logic [1:0] code);
+    if (value !== {30'd0, code})
+      mismatch($sformatf("SOFT read %h, expected %0d from the writes since reset", value, code));
+  endtask
+
   task automatic check_response();
     logic [63:0] expected;
     int          kind;
@@ -436,6 +472,8 @@ module kainji_eq_tb;
       mismatch($sformatf("rsp_last %b, expected %0d for this read", rsp_last, kind != RSP_MORE));
     if (kind == RSP_GUARD)
       take_guard(rsp_data);
+    if (kind == RSP_SOFT)
+      check_soft_read(rsp_data, soft_reads.pop_front());
   endtask
 
   // outputs and handshakes as they are just before the edge
@@ -514,6 +552,8 @@ module kainji_eq_tb;
       waiting_first.delete();
       waiting_last.delete();
       response_kinds.delete();
+      soft_reads.delete();
+      soft_code = SOFT_RESET;
     end else begin
       since_reset++;
     end
@@ -604,11 +644,14 @@ module kainji_eq_tb;
     guard_seen = 1'b0;
     recall_worst = 0;
     writeback_worst = 0;
+    soft_code = SOFT_RESET;
     first_held = 1'b0;
     last_held = 1'b0;
 
     period = 1.0;
     void'($value$plusargs("period_ns=%f", period));
+    cases_root = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_root));
     test_name = "";
     if (!$value$plusargs("test=%s", test_name)) begin
       abandon("no +test=NAME given");

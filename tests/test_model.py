@@ -13,9 +13,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import gen_cases  # noqa: E402
 import timing  # noqa: E402
 from channel import OnuChannel  # noqa: E402
-from datapath import TapUpdate, detect_block  # noqa: E402
+from datapath import TapUpdate, detect_block, soft_magnitude, soft_values  # noqa: E402
 from kainji_model import (  # noqa: E402
-    REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_STATUS, ST_ABSENT, ST_ORDER, KainjiModel,
+    REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_SOFT, REG_STATUS, ST_ABSENT, ST_ORDER, KainjiModel,
     default_tap_word,
 )
 
@@ -176,6 +176,162 @@ def test_modulo_metric_equals_wide():
         narrow = detect_block(ys, start, h0, h1, h2, forced)
         wide = detect_block(ys, start, h0, h1, h2, forced, wide=True)
         assert narrow == wide, (ys, h0, h1, h2, start, forced)
+
+
+def test_soft_magnitude_every_code():
+    for code in range(4):
+        for gap in range(-256, 256):
+            expected = min(15, abs(gap) // 2 ** (code + 1))
+            assert soft_magnitude(gap, code) == expected, (gap, code)
+
+    # smallest |D| that saturates, 15 steps of 2, 4, 8 and 16
+    for code, edge in enumerate((30, 60, 120, 240)):
+        assert soft_magnitude(edge, code) == 15 and soft_magnitude(edge - 1, code) == 14
+        assert soft_magnitude(-edge, code) == 15 and soft_magnitude(1 - edge, code) == 14
+
+
+def test_soft_sign_rule():
+    rng = random.Random(6)
+    for _ in range(2000):
+        decisions = rng.getrandbits(16)
+        gaps = [rng.randint(0, 255) for _ in range(16)]
+        codes = [rng.randint(0, 3) for _ in range(16)]
+        soft = soft_values(decisions, gaps, codes)
+        for i in range(16):
+            magnitude = min(15, gaps[i] // 2 ** (codes[i] + 1))
+            if (decisions >> i) & 1:
+                assert soft[i] == magnitude
+            else:
+                assert soft[i] == -max(magnitude, 1)
+
+
+def test_soft_register():
+    builder = fresh(25)
+    builder.regs([REG_SOFT])
+    for value in (0xFFFFFFFF, 0x1C, 0x12345679, 0xA6):
+        builder.write_reg(REG_SOFT, value)
+        builder.regs([REG_SOFT])
+    builder.reset(low=4)
+    builder.wait_init()
+    builder.regs([REG_SOFT])
+    assert [entry[0] for entry in builder.rsp] == [2, 3, 0, 1, 2, 2]
+
+
+def test_soft_code_per_lane():
+    builder = fresh(24)
+    burst = builder.traffic([{"onu": 0x30, "lane": 5, "preamble": 24, "payload": 60,
+                              "guard": 30}])[0]
+    delim = burst["start"] + burst["preamble"]
+    builder.run_until(lambda: builder.time >= delim + timing.DELAY_WORDS + 20)
+
+    # copies that keep code 2 and that take code 0 at once
+    old = builder.fork()
+    new = builder.fork()
+    new.model.soft = 0
+    builder.write_reg(REG_SOFT, 0)
+    builder.run_until(lambda: builder.model.soft == 0)
+    switch = builder.time - timing.DELAY_WORDS
+    for each in (builder, old, new):
+        each.flush()
+
+    # lane i of word t takes the code of main cycle t + 7 + (10 + i) // 2
+    def defined(run):
+        return {entry[6]: entry for entry in run.dec if entry[4] and entry[5] == 1}
+
+    before = defined(old)
+    after = defined(new)
+    mixed = []
+    differ = 0
+    for pulse, entry in defined(builder).items():
+        if pulse not in before or pulse not in after:
+            continue
+        word = pulse - (timing.LATENCY - 1)
+        late = [word + 7 + (10 + i) // 2 >= switch for i in range(16)]
+        expected = [after[pulse][1][i] if late[i] else before[pulse][1][i] for i in range(16)]
+        assert entry[0] == before[pulse][0] == after[pulse][0]
+        assert entry[1] == expected, (word, switch, entry[1], expected)
+        if 0 < sum(late) < 16:
+            mixed.append(word)
+            differ += sum(1 for i in range(16) if before[pulse][1][i] != after[pulse][1][i])
+    assert mixed == list(range(switch - 19, switch - 12)), (mixed, switch)
+    assert differ > 16, differ
+
+
+def _soft_write_at(builder, code, target):
+    """Offer a SOFT write so that it executes in advancing cycle `target`."""
+    builder.run_until(lambda: builder.time >= target - 4)
+    while True:
+        probe = builder.fork()
+        probe.write_reg(REG_SOFT, code)
+        probe.run_until(lambda: probe.model.soft == code)
+        if probe.time - 1 >= target:
+            break
+        builder.tick()
+    builder.write_reg(REG_SOFT, code)
+    builder.run_until(lambda: builder.model.soft == code)
+
+    # a write in a clock without advance counts in the advancing cycle before it
+    assert builder.time - 1 == target, (builder.time - 1, target)
+
+
+def test_soft_write_window():
+    builder = fresh(27)
+    plan = [{"onu": 0x31, "lane": 0, "preamble": 16, "payload": 40, "guard": 30},
+            {"onu": 0x32, "lane": 0, "preamble": 16, "payload": 40, "guard": 7}]
+    first, second = builder.traffic(plan)
+    last, start = first["last"], second["start"]
+    assert start - last == 8
+    assert builder.time < first["start"] + timing.DELAY_WORDS
+
+    # references at codes 2 and 0 throughout, then writes of code 0 around the window
+    old = builder.fork()
+    new = builder.fork()
+    new.model.soft = 0
+    runs = {}
+    for target in (last + 274, last + 275, start + 268):
+        runs[target] = builder.fork()
+        _soft_write_at(runs[target], 0, target)
+    for run in [old, new] + list(runs.values()):
+        run.flush()
+
+    def soft(run, burst):
+        table = run.decisions()
+        values = {}
+        for word in range(burst["start"], burst["last"] + 1):
+            data, lanes, _, _ = table[(run.epoch, word)]
+            assert data is not None
+            values[word] = (data, lanes)
+        return values
+
+    def changed(run, reference, burst):
+        ours, theirs = soft(run, burst), soft(reference, burst)
+        moved = []
+        for word in ours:
+            assert ours[word][0] == theirs[word][0]
+            moved += [(word, i) for i in range(16) if ours[word][1][i] != theirs[word][1][i]]
+        return moved
+
+    # the two codes differ at the lanes next to the window
+    for burst in (first, second):
+        assert len(changed(old, new, burst)) > 8 * (burst["last"] - burst["start"])
+    assert (last, 15) in changed(old, new, first)
+    assert (start, 0) in changed(old, new, second)
+
+    # the only cycle of the window keeps the first burst and gives the second the new code
+    inside = runs[last + 275]
+    assert changed(inside, old, first) == []
+    assert changed(inside, new, second) == []
+
+    # One cycle early reaches lanes 14 and 15 of the last word, which are scaled in the same
+    # stage, and one late misses lanes 0 and 1 of the start.
+    ends = [entry for entry in changed(old, new, first) if entry in ((last, 14), (last, 15))]
+    assert (last, 15) in ends
+    assert changed(runs[last + 274], old, first) == ends
+    assert changed(runs[last + 274], new, second) == []
+    assert changed(runs[start + 268], old, first) == []
+    starts = [entry for entry in changed(old, new, second) if entry in ((start, 0), (start, 1))]
+    assert (start, 0) in starts
+    assert changed(runs[start + 268], new, second) == starts
 
 
 def test_tap_update_recurrence():

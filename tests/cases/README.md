@@ -44,4 +44,5 @@ the bench judges nothing before the block has been in reset.
 | `return`        |   2582 |     12 | ONUs back before their previous writeback, minimum guard and preamble   |
 | `absent`        |   3102 |      9 | announced bursts without transmission, stored taps survive             |
 | `registers`     |   3565 |      7 | every address read and written, STEP change during a burst, new PATTERN, saturated FFE outputs |
-| `reset_start`   |   6670 |      7 | run from random register and macro contents: two minimum resets with samples running and a tap read in clock 0 after each, every register and tap-store word read back; before the second, a random word at every other tap-store address, a burst in the main FFE and a held response |
+| `reset_start`   |   6517 |      7 | run from random register and macro contents: two minimum resets with samples running and a tap read in clock 0 after each, every register and tap-store word read back; before the second, a random word at every other tap-store address, a burst in the main FFE and a held response |
+| `soft_scale`    |   4629 |     21 | SOFT codes 0 to 3 over four ONUs of different sample level and stored h0, one change in a run of clocks without advance, two changes while a payload is in the ACS stages (the second in a clock without advance), a write to 0x12 that leaves SOFT alone, two bursts eight words apart with the write in the one cycle that gives each its own code, a reset from code 0 back to 2, a SOFT write offered in clock 0 after reset |
