@@ -238,8 +238,9 @@ Ports                                                       Direction  Budget (p
 
 The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input and a
 load of 5 fF on every port, 30 ps of setup and 8 ps of hold uncertainty, and
-5% on-chip variation (10% on the SRAM macros). In the shift mode the period
-is 10 ns and every port budget is 4000 ps. ``scan_en`` is held low in
+5% on-chip variation. The SRAM macros get 10% instead, on their
+clock-to-output delays and on their setup and hold times. In the shift
+mode the period is 10 ns and every port budget is 4000 ps. ``scan_en`` is held low in
 mission mode, where it also holds the clock gates' test enable low.
 
 Scan
@@ -322,8 +323,10 @@ stand-in of 2.5 mW per ``fakeregfile_128x64`` and 0.5 mW per
 ``fakeram_256x64``. These figures rest on them and are estimates:
 
 * Every timing arc into or out of a macro at SS and FF. The block covers
-  them with 10% variation instead of 5%, and the SS and FF Liberty views
-  carry them wherever a path reaches the delay line or the tap store.
+  them with 10% variation instead of 5%. The macros' clock-to-output delays
+  are taken 10% longer for setup and 10% shorter for hold, and their setup
+  and hold times 10% longer (55 ps for the typical view's 50). The SS and
+  FF Liberty views carry them wherever a path reaches the delay line or the tap store.
 * The power of 82.3 mW (run r14). It also leaves out glitch power, because
   the activity comes from a run without cell delays.
 * The IR drop, whose worst node lies at a delay-line macro.

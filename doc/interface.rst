@@ -157,10 +157,15 @@ first that fails rejects the announcement and sets its flag:
 1. bad announcement: ``P < 16`` or ``N < 2``;
 2. late: ``lead < 16``;
 3. far: ``lead > 2^23``;
-4. if the previous accepted burst has not ended: order, when
-   ``(S - S_prev) mod 2^24`` is at least 2^23 (``S`` lies before its
-   start); otherwise overlap, when ``(t_l,prev - S) mod 2^24`` is below 2^23
-   (``S`` lies at or before its last word).
+4. if the previous accepted burst has not ended: order, when its start is
+   still ahead, ``(S_prev - T) mod 2^24`` at most 2^23, and
+   ``lead < (S_prev - T) mod 2^24`` (``S`` lies before its start); otherwise
+   overlap, when ``(t_l,prev - S) mod 2^24`` is below 2^23 (``S`` lies at or
+   before its last word).
+
+While the previous burst runs, its start lies behind ``T``, so no
+announcement is out of order against it, and any lead up to 2^23 that ends
+after its last word is accepted.
 
 The end of the last accepted burst is kept with a valid bit, which reset
 clears and which clears at the advancing edge that ends ``T = t_l``, so an

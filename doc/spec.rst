@@ -193,9 +193,19 @@ the trained coefficients; they include updates from words up to
 
 Burst present: for the trainer outputs of the sixteen symbols in words
 ``t_d - 11`` to ``t_d - 8`` (one per lane position), a match is
-``sgn(y_tr[n]) = a[n]``. The burst is present when at least 12 of the 16
-match. A burst that is not present is neither tracked nor written back, so
-the ONU's stored taps survive a grant that its ONU did not use.
+``8 a[n] y_tr[n] > |h0|``, with the trainer's ``h0``. That is, ``y_tr[n]``
+lies on the side of ``a[n]`` by more than an eighth of ``|h0|`` (at least 5
+at the default ``h0`` of 0x20). The burst is present when at least 12 of the
+16 match, at least two of them on symbols +1 and at least two on symbols -1.
+A burst that is not present is neither tracked nor written back, so the
+ONU's stored taps survive a grant that its ONU did not use.
+
+A quiet line gives ``y_tr = 0``, which never matches, and a line with a
+constant offset gives a constant ``y_tr``, which can match symbols of one
+value only. On noise the threshold keeps matches rare: with 1 LSB of noise
+and the default taps, ``|y_tr|`` reaches 5 in well under one symbol in a
+thousand. The check therefore serves every ``PATTERN`` with at least two
+symbols of each value (2 to 14 ones). With fewer, no burst is present.
 
 Delay-line tags
 ---------------

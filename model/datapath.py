@@ -2,8 +2,8 @@
 
 from timing import (
     ACS_AT, CAPTURE_AT, DELAY_WORDS, DET_H_AT, FFE_TAPS_AT, HANDOFF_AT, MAIN_LOAD_AT, OUT_AT,
-    PRESENT_FIRST, PRESENT_LAST, PRESENT_MIN, TRK_ADD_AT, TRK_ERROR_AT, TRN_ADD_AT,
-    TRN_ERROR_AT, TRN_TAPS_AT, UNDEFINED_WORDS,
+    PRESENT_EACH_MIN, PRESENT_FIRST, PRESENT_LAST, PRESENT_MIN, TRK_ADD_AT, TRK_ERROR_AT,
+    TRN_ADD_AT, TRN_ERROR_AT, TRN_TAPS_AT, UNDEFINED_WORDS,
 )
 
 MAIN_CURSOR_RESET = 0x40
@@ -190,7 +190,8 @@ class LiveBurst:
         self.delim = start + entry.preamble
         self.last = self.delim + entry.payload - (0 if entry.lane else 1)
         self.handoff = None
-        self.matches = 0
+        # present-window matches with a[n] = +1 and with a[n] = -1
+        self.matches = [0, 0]
 
 
 class MainBurst:
@@ -262,8 +263,9 @@ class Datapath:
                 self.trainer_y[word] = (group, outputs)
                 if context.delim - PRESENT_FIRST <= word <= context.delim - PRESENT_LAST:
                     for i, y in zip(lanes, outputs):
-                        if sgn(y) == pattern_symbol(pattern, i - lane_offset):
-                            context.matches += 1
+                        symbol = pattern_symbol(pattern, i - lane_offset)
+                        if 8 * symbol * y > abs(h0):
+                            context.matches[0 if symbol > 0 else 1] += 1
 
         # error signs
         word = now - TRN_ERROR_AT
@@ -316,7 +318,8 @@ class Datapath:
             return 0
         tag = context.lane << 2
         if now == context.delim:
-            present = context.matches >= PRESENT_MIN
+            present = (sum(context.matches) >= PRESENT_MIN
+                       and min(context.matches) >= PRESENT_EACH_MIN)
             tag |= 1 | (1 << 8 if present else 0)
             if self.log is not None:
                 self.log.append(("present", context.onu, context.start, context.matches, present,

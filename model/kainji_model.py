@@ -423,10 +423,11 @@ class KainjiModel:
         elif lead > HALF_RANGE:
             flag = ST_FAR
         elif not prev_ended:
-            offset = (entry.start - self.prev_start) & TIME_MASK
-            if offset >= HALF_RANGE:
+            # A previous start behind T (a running burst) reads a lead above 2^23.
+            prev_lead = (self.prev_start - now) & TIME_MASK
+            if prev_lead <= HALF_RANGE and lead < prev_lead:
                 flag = ST_ORDER
-            elif offset <= ((self.prev_last - self.prev_start) & TIME_MASK):
+            elif ((self.prev_last - entry.start) & TIME_MASK) < HALF_RANGE:
                 flag = ST_OVERLAP
         self.log.append(("announce", entry.onu, entry.start, entry.lane, entry.preamble,
                          entry.payload, flag, lead, self.clock_index))

@@ -24,7 +24,8 @@ TRN_ADD_AT = 7           # sign products of word w added to V at the end of this
 HANDOFF_AT = 3           # hand-off taken from the trainer at T = t_d - 3
 PRESENT_FIRST = 11       # present window is t_d - 11 .. t_d - 8
 PRESENT_LAST = 8
-PRESENT_MIN = 12
+PRESENT_MIN = 12          # matches in all
+PRESENT_EACH_MIN = 2      # matches of each symbol value
 
 # main frame, advancing cycles after main word t (M = t + k)
 DELAY_WORDS = 256        # M = T - 256

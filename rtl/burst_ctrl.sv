@@ -52,7 +52,7 @@ module burst_ctrl (
   input  logic [39:0] trn_b_taps,
   input  logic [7:0]  trn_b_h1,
   input  logic [7:0]  trn_b_h2,
-  input  logic [4:0]  trn_matches,
+  input  logic        trn_present,
 
   output logic [31:0] tag,
 
@@ -111,7 +111,8 @@ module burst_ctrl (
   logic [23:0] prev_last;
   logic        prev_valid;
   logic        prev_ends;
-  logic [23:0] from_prev_start;
+  logic [23:0] prev_lead_next;
+  logic        before_prev;
   logic [23:0] to_prev_last;
   logic        short_ann;
   logic        too_late;
@@ -127,8 +128,12 @@ module burst_ctrl (
 
   assign prev_ends = adv && time_now == prev_last;
   assign lead_next = ann_start + ~time_now + {23'd0, ~adv};
-  assign from_prev_start = ann_start - prev_start;
+  assign prev_lead_next = prev_start + ~time_now + {23'd0, ~adv};
   assign to_prev_last = prev_last - ann_start;
+
+  // S lies before the previous start only while that start is still ahead: a burst that runs
+  // has a start behind T, whose lead reads above 2^23.
+  assign before_prev = prev_lead_next <= 24'h800000 && lead_next < prev_lead_next;
 
   // The start word is in the decoder's header register at least one clock before the execute
   // clock, and no burst is accepted in that clock. So the lead and previous-burst checks are
@@ -136,8 +141,8 @@ module burst_ctrl (
   always_ff @(posedge clk) begin
     too_late <= lead_next < 24'd16;
     too_far <= lead_next > 24'h800000;
-    hits_order <= prev_valid && !prev_ends && from_prev_start >= 24'h800000;
-    hits_overlap <= prev_valid && !prev_ends && from_prev_start < 24'h800000 && to_prev_last < 24'h800000;
+    hits_order <= prev_valid && !prev_ends && before_prev;
+    hits_overlap <= prev_valid && !prev_ends && !before_prev && to_prev_last < 24'h800000;
   end
 
   assign ann_last_offset = {9'd0, ann_pre} + {1'b0, ann_len} - 17'd1 + {16'd0, ann_lane != 4'd0};
@@ -427,17 +432,14 @@ module burst_ctrl (
   end
 
   // tag of the live word
-  logic        present;
   logic [23:0] tag_payload;
-
-  assign present = trn_matches >= 5'd12;
 
   always_comb begin
     case (tag_handoff)
       2'd1: tag_payload = {live_onu, live_h0, trn_b_h1};
       2'd2: tag_payload = handoff_bytes[47:24];
       2'd3: tag_payload = handoff_bytes[23:0];
-      default: tag_payload = {23'd0, tag_delim & present};
+      default: tag_payload = {23'd0, tag_delim & trn_present};
     endcase
   end
 

@@ -89,7 +89,7 @@ module kainji_eq #(
   logic [39:0]  trn_b_taps;
   logic [7:0]   trn_b_h1;
   logic [7:0]   trn_b_h2;
-  logic [4:0]   trn_matches;
+  logic         trn_present;
 
   // delay line
   logic [31:0]  tag;
@@ -228,7 +228,7 @@ module kainji_eq #(
     .trn_b_taps    (trn_b_taps),
     .trn_b_h1      (trn_b_h1),
     .trn_b_h2      (trn_b_h2),
-    .trn_matches   (trn_matches),
+    .trn_present   (trn_present),
     .tag           (tag),
     .wb_valid      (wb_valid),
     .wb_onu        (wb_onu),
@@ -257,7 +257,7 @@ module kainji_eq #(
     .trn_b_taps  (trn_b_taps),
     .trn_b_h1    (trn_b_h1),
     .trn_b_h2    (trn_b_h2),
-    .trn_matches (trn_matches)
+    .trn_present (trn_present)
   );
 
   delay_line u_delay_line (

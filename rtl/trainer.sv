@@ -1,8 +1,9 @@
 // Preamble trainer on the live stream.
 // Each live word has one group of four lanes filtered with the trainer's own taps, the group
 // moving on by one every word. The error against the preamble reference trains the taps, h1
-// and h2 by sign-sign LMS, and the signs of y in the present window are matched against the
-// reference to tell whether the burst is there at all.
+// and h2 by sign-sign LMS, and y in the present window is matched against the reference to
+// tell whether the burst is there at all: a match needs y on the side of the reference symbol
+// by more than an eighth of |h0|, and a present burst needs matches of both symbol values.
 module trainer #(
   parameter int FFE_TAPS = 4
 ) (
@@ -25,7 +26,7 @@ module trainer #(
   output logic [39:0] trn_b_taps,
   output logic [7:0]  trn_b_h1,
   output logic [7:0]  trn_b_h2,
-  output logic [4:0]  trn_matches
+  output logic        trn_present
 );
 
   localparam int TAPS    = FFE_TAPS;
@@ -58,8 +59,15 @@ module trainer #(
   logic [7:0]             h0;
   logic [COEFFS-1:0][7:0] coeff;
   logic [3:0][7:0]        y;
+  logic [4:0]             threshold;
   logic [3:0]             agree;
   logic [2:0]             agree_count;
+  logic [2:0]             agree_plus;
+  logic [4:0]             match_count;
+  logic [1:0]             match_plus;
+  logic [1:0]             match_minus;
+  logic [2:0]             sum_plus;
+  logic [2:0]             sum_minus;
   logic [3:0][COEFFS-1:0] plus;
   logic [3:0][COEFFS-1:0] minus;
   logic                   error_gclk;
@@ -146,6 +154,9 @@ module trainer #(
     end
   end
 
+  // |h0| >> 3: a match needs 8 a[n] y_tr[n] > |h0|, that is a[n] y_tr[n] > threshold
+  assign threshold = 5'((h0[7] ? 8'd0 - h0 : h0) >> 3);
+
   // four filter lanes, y_tr(w) at T = w+5
   for (genvar q = 0; q < 4; q++) begin : g_lane
     logic [6*TAPS-1:0] samples;
@@ -166,24 +177,41 @@ module trainer #(
       .y              (y[q])
     );
 
-    assign agree[q] = y[q][7] ^ reference_5[q+2];
+    logic signed [8:0] y_wide;
+    logic signed [8:0] limit;
+
+    assign y_wide = 9'(signed'(y[q]));
+    assign limit = signed'({4'd0, threshold});
+    assign agree[q] = reference_5[q+2] ? y_wide > limit : y_wide < -limit;
   end
 
-  // present window matches
+  // present window matches, in all and for each symbol value up to two
   assign agree_count = 3'(agree[0]) + 3'(agree[1]) + 3'(agree[2]) + 3'(agree[3]);
+  assign agree_plus = 3'(agree[0] & reference_5[2]) + 3'(agree[1] & reference_5[3])
+                    + 3'(agree[2] & reference_5[4]) + 3'(agree[3] & reference_5[5]);
+  assign sum_plus = 3'(match_plus) + agree_plus;
+  assign sum_minus = 3'(match_minus) + (agree_count - agree_plus);
 
   // Counting waits until the window word is newer than the last reset or load.
   always_ff @(posedge clk) begin
     if (rst) begin
-      trn_matches <= 5'd0;
+      match_count <= 5'd0;
+      match_plus <= 2'd0;
+      match_minus <= 2'd0;
     end else if (adv) begin
       if (trn_load) begin
-        trn_matches <= 5'd0;
+        match_count <= 5'd0;
+        match_plus <= 2'd0;
+        match_minus <= 2'd0;
       end else if (pwin_5 && since_load >= 3'd5) begin
-        trn_matches <= trn_matches + 5'(agree_count);
+        match_count <= match_count + 5'(agree_count);
+        match_plus <= sum_plus >= 3'd2 ? 2'd2 : sum_plus[1:0];
+        match_minus <= sum_minus >= 3'd2 ? 2'd2 : sum_minus[1:0];
       end
     end
   end
+
+  assign trn_present = match_count >= 5'd12 && match_plus == 2'd2 && match_minus == 2'd2;
 
   // error sign at T = w+6, products during T = w+6 into the sign-product registers
   clock_gate u_error_gate (

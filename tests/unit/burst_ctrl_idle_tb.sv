@@ -95,7 +95,7 @@ module burst_ctrl_idle_tb;
     .trn_b_taps    (40'd0),
     .trn_b_h1      (8'd0),
     .trn_b_h2      (8'd0),
-    .trn_matches   (5'd16),
+    .trn_present   (1'b1),
     .tag           (tag),
     .wb_valid      (1'b0),
     .wb_onu        (8'd0),
