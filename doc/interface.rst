@@ -45,11 +45,14 @@ rising edge at which it is sampled high. ``rst_n`` must be low for at least
 4 clock cycles, and the clock must run.
 
 In reset no sample is taken, every register of the control path returns to
-its reset value, and the trainer and main FFE coefficients return to their
-defaults. ``pkt_ready`` and ``rsp_valid`` are low in every clock of reset,
-so no packet word or response crosses; a response that was waiting is
-dropped. The delay line and the tap store keep their contents; neither is
-trusted after reset.
+its reset value, and the trainer and main FFE coefficients return to the
+taps of the default tap-store word (main cursor 1.0, other taps 0, ``h0``
+0x20). ``pkt_ready`` and ``rsp_valid`` are low in every clock of reset, so
+no packet word or response crosses, and a response that was waiting is
+dropped. A packet or response cut by reset is lost. After reset the MAC
+drops the rest of it and starts with a header, because the decoder takes the
+first word after reset as a header. The delay line and the tap store keep
+their contents; neither is trusted after reset.
 
 Counting the clocks after reset ends from 0 (clock 0 is the cycle after the
 second edge with ``rst_n`` high):
@@ -80,7 +83,7 @@ and soft values of sample word ``w`` leave with ``dec_valid`` pulse
 ``w + 280`` (from 0 after reset), a constant latency of 281 advancing
 cycles. ``dec_first`` and ``dec_last`` mark the delimiter word and the last
 payload word of every announced and accepted burst, whether or not its ONU
-transmitted. Both can be set on one word.
+transmitted. The two marks never fall on one word.
 
 The marks are registered with the decisions and change only at a ``dec_valid``
 pulse or in reset. The FEC must take them only with ``dec_valid``.
@@ -134,7 +137,8 @@ The decoder handles one packet at a time:
   granted (recall and writeback come first). A write is done in the grant
   clock, and ``pkt_ready`` can rise in the next. A read returns the word in
   two response words, bits 63:32 first, from the second clock after the
-  grant; ``pkt_ready`` stays low until the clock after the second word is
+  grant. The second is offered in the clock after the first is taken, and
+  ``pkt_ready`` stays low until the clock after the second word is
   taken.
 
 Responses hold their data until taken, so a full response channel stops the
@@ -198,7 +202,8 @@ Addr  Name            Type  Reset        Fields
 0x07  ``BURSTS``      RO    0            ``[15:0]`` writebacks, ``[31:16]`` absent bursts
 0x08  ``GUARD``       RO    0            ``[7:0]`` worst recall time, ``[15:8]`` worst
                                          writeback time, in advancing cycles
-0x09  ``QUEUE``       RO    0            ``[2:0]`` queued announcements, ``[3]`` recall held
+0x09  ``QUEUE``       RO    0            ``[2:0]`` queued announcements, ``[3]`` holding
+                                         register full
 ====  ==============  ====  ===========  ====================================================
 
 Unlisted addresses read 0 and ignore writes. Fields not listed read 0. A
@@ -206,6 +211,19 @@ read returns the value in its execute clock. Release 1.2 has no register at
 0x02, so there a write to 0x02 is ignored; from release 1.3 on it sets the
 soft-value scale, and MAC software that wrote 0x02 as a spare address must
 stop doing so.
+
+``QUEUE[3]`` is set from the clock after a recall until the burst context
+loads from the holding register at the end of ``T = S``. An absent burst
+sets ``STATUS[6]`` and counts in ``BURSTS[31:16]`` at the end of the clock
+after the advancing cycle ``T = t_d + 257``, in which the main FFE taps
+would load.
+
+The trainer's reference for word ``w`` uses ``PATTERN`` as held during
+``T = w``, and the forced steps of the delimiter block use it as held during
+``T = t_d + 262`` (``M = t_d + 6``). A burst therefore uses one pattern only
+if ``PATTERN`` holds from ``T = S`` to ``T = t_d + 262``. The burst-present
+check needs at least two symbols of each value in ``PATTERN`` (Kainji-EQ
+specification, Trainer).
 
 A write to ``SOFT`` during a burst takes effect lane by lane. The Kainji-EQ
 specification (detector, soft value) gives the advancing cycle in which each

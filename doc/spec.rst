@@ -179,10 +179,11 @@ reference level.
 
 Burst symbol ``j`` of symbol ``n`` is ``n - (16S + L)``. The preamble is the
 16-bit ``PATTERN`` register repeated, bit ``j mod 16`` giving symbol ``j``
-(1 for +1). In live word ``w`` the trainer works on lane group
-``g = (w - S) mod 4``, lanes ``4g`` to ``4g+3``, so every 16 symbol
-positions are seen once in four words. Its reference ``a[n]`` is the
-preamble symbol. A lane is updated only for ``0 <= j < 16P``. The error is
+(1 for +1), and for ``j = -1`` and ``-2`` (bits 15 and 14). In live word
+``w`` the trainer works on lane group ``g = (w - S) mod 4``, lanes ``4g`` to
+``4g+3``, so every 16 symbol positions are seen once in four words. Its
+reference ``a[n]`` is the preamble symbol. A lane is updated only for
+``0 <= j < 16P``. The error is
 ``y_tr[n] - (h0 a[n] + h1 a[n-1] + h2 a[n-2])`` computed exactly, with the
 trainer's own ``h`` broadcast values during ``T = w+5``.
 
@@ -247,7 +248,8 @@ payload: from lane ``L`` of ``t_d`` to the last payload symbol, all lanes of
 The writeback captures the broadcast registers during ``M = t_l + 1`` (the
 last payload word is in the FFE window), with ``h0`` and the ONU of the
 hand-off, and requests the tap-store write from the next clock. Updates of
-that burst still in the pipeline are dropped.
+that burst still in the pipeline are left out of the written word, but the
+main FFE still applies them.
 
 Detector
 --------
@@ -336,8 +338,8 @@ the context has loaded from it at ``T = S``. The guard of a burst is the 24
 advancing cycles before ``S``, and its recall time is
 ``24 - ((S - T) mod 2^24)`` with ``T`` taken in the clock that loads the
 holding register. The writeback time is the number of advancing clocks from
-the capture to the write, the write clock included. Both stay within the
-24-cycle guard. The ``GUARD`` register keeps the worst of each.
+the clock after the capture to the write, both included. Both stay within
+the 24-cycle guard. The ``GUARD`` register keeps the worst of each.
 
 A recall returns the word as stored in its clock. A burst recalled before
 the writeback of an earlier burst of the same ONU therefore starts from the

@@ -78,8 +78,8 @@ copy under `build/eco/src`), and they pass the ECO configuration's lock,
 design, bench (15 runs, the new `soft_scale` case among them) and
 coverage, with mutants at 90% and 95%. Because the gap of an even trellis
 step arrives on the add-compare-select loop, the stage registers it
-unscaled and the next stage scales it, so even lanes read the code one
-advancing cycle later than odd ones (Kainji-EQ specification, detector).
+unscaled and the next stage scales it, so lane i reads the code in ACS
+stage (10 + i) div 2 (Kainji-EQ specification, detector).
 The ECO stage adds 954 cells (42 of them scan flops) and removes 257 dead
 gates (run r17). Its route keeps the unchanged wiring: the changed nets
 are routed in a scratch database in which every other signal net is fixed
