@@ -12,11 +12,13 @@ PEAK_LEVEL = 29.0
 class OnuChannel:
     """Precursor, main cursor and two postcursors, scaled to the ADC range."""
 
-    def __init__(self, rng, peak=PEAK_LEVEL):
-        precursor = rng.uniform(0.10, 0.20)
-        first_post = rng.uniform(0.22, 0.38)
-        second_post = rng.uniform(0.06, 0.14)
-        shape = np.array([precursor, 1.0, first_post, second_post])
+    def __init__(self, rng, peak=PEAK_LEVEL, shape=None):
+        if shape is None:
+            precursor = rng.uniform(0.10, 0.20)
+            first_post = rng.uniform(0.22, 0.38)
+            second_post = rng.uniform(0.06, 0.14)
+            shape = [precursor, 1.0, first_post, second_post]
+        shape = np.array(shape, dtype=float)
         self.shape = shape
         self.gain = peak / np.abs(shape).sum()
         self.response = shape * self.gain
@@ -33,10 +35,12 @@ def preamble_symbols(pattern, words):
 class Air:
     """Line signal of one time base, from reset to reset, in words of 16 samples."""
 
-    def __init__(self, rng, noise=1.0, capacity_words=4096):
+    def __init__(self, rng, noise=1.0, idle=0.0, capacity_words=4096):
         self.rng = rng
         self.noise = noise
+        self.idle = idle
         self.level = np.zeros(16 * capacity_words)
+        self.lit = np.zeros(16 * capacity_words, dtype=bool)
         self.bursts = []
         self.next_word = 0
 
@@ -48,15 +52,20 @@ class Air:
             grown = np.zeros(size)
             grown[:self.level.size] = self.level
             self.level = grown
+            lit = np.zeros(size, dtype=bool)
+            lit[:self.lit.size] = self.lit
+            self.lit = lit
 
-    def add_burst(self, channel, start, lane, symbols, meta=None):
-        """Place symbols from lane `lane` of word `start` on the line."""
+    def add_burst(self, channel, start, lane, symbols, meta=None, offset=0.0):
+        """Place symbols from lane `lane` of word `start` on the line, `offset` added to each."""
         first = 16 * start + lane - 1
         if first < 16 * self.next_word:
             raise ValueError("burst placed on words already sent")
         waveform = channel.samples(symbols)
+        waveform[1:1 + len(symbols)] += offset
         self._grow(first + waveform.size + 16)
         self.level[first:first + waveform.size] += waveform
+        self.lit[first:first + waveform.size] = True
         record = {"start": start, "lane": lane, "symbols": list(symbols)}
         if meta:
             record.update(meta)
@@ -69,7 +78,9 @@ class Air:
             raise ValueError("word %d asked for out of order" % index)
         self.next_word += 1
         self._grow(16 * index + 32)
-        level = self.level[16 * index:16 * index + 16] + self.rng.normal(0.0, self.noise, 16)
+        span = slice(16 * index, 16 * index + 16)
+        level = np.where(self.lit[span], self.level[span], self.idle)
+        level = level + self.rng.normal(0.0, self.noise, 16)
         values = np.clip(np.rint(level), SAMPLE_MIN, SAMPLE_MAX).astype(int)
         return [int(v) for v in values]
 

@@ -57,6 +57,7 @@ class CaseBuilder:
         self.rsp_rng = np.random.default_rng(streams[2])
         self.data_rng = np.random.default_rng(streams[3])
         self.noise = noise
+        self.idle = 0.0
         self.model = KainjiModel(taps)
         self.clock = 0
         self.stim = []
@@ -137,7 +138,7 @@ class CaseBuilder:
     def _start_epoch(self):
         self.new_epoch = False
         self.epoch += 1
-        self.air = Air(self.data_rng, self.noise)
+        self.air = Air(self.data_rng, self.noise, self.idle)
         self.last_end = None
         self.pattern = PATTERN_RESET
 
@@ -239,7 +240,7 @@ class CaseBuilder:
             self.onus[onu] = OnuChannel(self.rng)
         return self.onus[onu]
 
-    def place(self, onu, start, lane, preamble, payload, transmit=True):
+    def place(self, onu, start, lane, preamble, payload, transmit=True, offset=0.0):
         """Put a burst on the line of this epoch (if transmitted) and note its words."""
         last = burst_last_word(start, lane, preamble, payload)
         record = {"onu": onu, "start": start, "lane": lane, "preamble": preamble,
@@ -248,15 +249,16 @@ class CaseBuilder:
         if transmit:
             symbols = preamble_symbols(self.pattern, preamble)
             data = [int(v) for v in self.rng.choice([-1, 1], 16 * payload)]
-            self.air.add_burst(self.channel(onu), start, lane, symbols + data)
+            self.air.add_burst(self.channel(onu), start, lane, symbols + data, offset=offset)
             record["data"] = data
         self.bursts.append(record)
         if self.last_end is None or last > self.last_end:
             self.last_end = last
         return record
 
-    def announce(self, onu, start, lane, preamble, payload, transmit=True, earliest=None):
-        self.place(onu, start, lane, preamble, payload, transmit)
+    def announce(self, onu, start, lane, preamble, payload, transmit=True, earliest=None,
+                 offset=0.0):
+        self.place(onu, start, lane, preamble, payload, transmit, offset)
         return self.send(announce_words(onu, start, lane, preamble, payload), earliest)
 
     def free_word(self, guard=24):
@@ -268,7 +270,8 @@ class CaseBuilder:
     def traffic(self, plan, lead=(40, 300), first_lead=40):
         """Announce and run a list of bursts back to back.
 
-        Each entry gives onu, lane, preamble, payload, guard and optionally transmit.
+        Each entry gives onu, lane, preamble, payload, guard and optionally transmit and
+        offset (a level added to the burst's samples).
         """
         scheduled = []
         start = max(self.free_word(plan[0]["guard"]), self.time + first_lead, 256)
@@ -291,7 +294,8 @@ class CaseBuilder:
                 if remaining < 24:
                     raise RuntimeError("%s: announcement too late" % self.name)
                 self.announce(item["onu"], item["start"], item["lane"], item["preamble"],
-                              item["payload"], item.get("transmit", True))
+                              item["payload"], item.get("transmit", True),
+                              offset=item.get("offset", 0.0))
                 pending.pop(0)
             self.tick()
         return scheduled
@@ -353,7 +357,7 @@ class CaseBuilder:
         presence = {(e[5], e[1], e[2]): e[4] for e in self.model.log if e[0] == "present"}
         for burst in self.bursts:
             key = (burst["epoch"], burst["onu"], burst["start"])
-            if key in presence and presence[key] != burst["transmit"]:
+            if key in presence and presence[key] != burst.get("present", burst["transmit"]):
                 raise RuntimeError("%s: burst %r judged %s" % (self.name, key, presence[key]))
         for k, packet in enumerate(self.packets):
             if packet.taken is None:
@@ -747,6 +751,36 @@ def case_limits(builder):
     builder.flush()
     builder.regs([REG_BURSTS])
 
+    order_while_running(builder)
+
+
+def order_while_running(builder):
+    """A lead just under 2^23 announced while a long burst runs is in order."""
+    builder.reset(low=4)
+    builder.wait_init()
+    builder.drain()
+    now = freeze(builder, 40)
+    builder.announce(6, now + 20, 0, 16, 2000)
+    builder.drain()
+    if builder.time != now:
+        raise RuntimeError("%s: time base moved before the long burst" % builder.name)
+    builder.valid_script = []
+    builder.run_until(lambda: builder.time > now + 1020)
+
+    # STATUS cleared, then the next announcement with the time base stopped
+    later = freeze(builder, 120)
+    far = later + HALF_RANGE - 100
+    builder.write_reg(REG_STATUS, 0x7F)
+    builder.send(announce_words(7, far, 0, 16, 2))
+    builder.regs([REG_STATUS, REG_ANNOUNCE])
+
+    # the start of the waiting burst overlaps it, one word earlier is out of order
+    _first_failure(builder, [(far, 16, 2), (far - 1, 16, 2)])
+    if builder.time != later:
+        raise RuntimeError("%s: time base moved at the far announcement" % builder.name)
+    builder.valid_script = []
+    builder.run(8)
+
 
 def case_lanes(builder):
     start(builder)
@@ -822,6 +856,140 @@ def case_return(builder):
     builder.regs([REG_BURSTS, REG_GUARD])
 
 
+# stored word of ONU 33, kept through an unused grant on a quiet line
+QUIET_ONU = 33
+QUIET_WORD = 0x1C02_0600_0008_420A
+QUIET_PATTERN = 0x7BDE
+
+# eight ONUs with words of their own, granted on a noisy line and never transmitting
+NOISE_WORDS = [
+    (15, 0x2000_FD00_0000_4004), (30, 0x2003_0800_0006_3CF8), (45, 0x1E01_0A00_0004_46FA),
+    (60, 0x22FE_0500_0002_3EFC), (90, 0x2002_0C00_0008_40F6), (105, 0x1F00_0700_00FE_4200),
+    (120, 0x2101_0900_0005_3DF9), (135, 0x20FF_0600_0003_44FB),
+]
+NOISE_GRANTS = 16
+
+# ONU 77 on a line that idles at -1, with a preamble of four ones
+LOCKED_ONU = 77
+LOCKED_PATTERN = 0x0229
+LOCKED_SHAPE = (0.1, 1.0, 0.35, 0.1)
+LOCKED_PEAK = 20.0
+
+
+# ONUs at the edges of the present check, each with its channel response from precursor to
+# second postcursor, offset, stored h0 and verdict
+# On a line without noise these give the trainer exact outputs. The first group runs with
+# PATTERN 0x7BDE, where the fifth burst matches twelve +1 symbols and one -1 symbol, the sixth
+# eleven symbols and the seventh twelve. The last burst, with PATTERN 0x8421, matches one +1
+# symbol and twelve -1 symbols.
+MARGIN_GROUPS = [
+    (0x7BDE, [
+        (0xC8, (0, 4, 0, 0), 0, 0x20, False),
+        (0xC9, (0, 5, 0, 0), 0, 0x20, True),
+        (0xCA, (0, 5, 0, 0), 0, 0x28, False),
+        (0xCB, (0, 5, 0, 0), 0, -0x20, True),
+        (0xCC, (0, 5, 1, 0), 1, 0x20, False),
+        (0xCD, (2, 5, 1, 0), -1, 0x20, False),
+        (0xCE, (1, 5, -1, 0), 0, 0x20, True),
+    ]),
+    (0x8421, [
+        (0xCF, (0, 5, 1, 0), -1, 0x20, False),
+    ]),
+]
+
+
+def line_reset(builder, noise, idle=0.0):
+    """Reset into a time base whose line has this noise and, where no ONU sends, this level."""
+    builder.noise = noise
+    builder.idle = idle
+    builder.reset(low=4)
+    builder.wait_init()
+    builder.drain()
+
+
+def set_pattern(builder, pattern):
+    builder.write_reg(REG_PATTERN, pattern)
+    builder.drain()
+    builder.pattern = builder.model.pattern
+
+
+def quiet_grant(builder):
+    line_reset(builder, noise=0.0)
+    set_pattern(builder, QUIET_PATTERN)
+    builder.write_taps(QUIET_ONU, QUIET_WORD)
+    builder.drain()
+    builder.traffic([{"onu": QUIET_ONU, "lane": 5, "preamble": 24, "payload": 40, "guard": 40,
+                      "transmit": False}], lead=(90, 120), first_lead=130)
+    builder.flush()
+    builder.regs([REG_BURSTS])
+    builder.read_taps(QUIET_ONU)
+    builder.drain()
+
+
+def noise_grants(builder, count):
+    line_reset(builder, noise=1.0)
+    onus = [onu for onu, _ in NOISE_WORDS]
+    for onu, word in NOISE_WORDS:
+        builder.write_taps(onu, word)
+    builder.drain()
+    plan = builder.random_plan(count, onus, preamble=(16, 16), payload=(2, 40), guard=(24, 60))
+    for entry in plan:
+        entry["transmit"] = False
+    builder.traffic(plan, lead=(40, 120))
+    builder.flush()
+    builder.regs([REG_BURSTS, REG_STATUS])
+    for onu in onus:
+        builder.read_taps(onu)
+    builder.drain()
+
+
+def locked_out(builder):
+    line_reset(builder, noise=0.0, idle=-1.0)
+    set_pattern(builder, LOCKED_PATTERN)
+    builder.onus[LOCKED_ONU] = OnuChannel(builder.rng, peak=LOCKED_PEAK, shape=LOCKED_SHAPE)
+
+    # four unused grants with long preambles, then six bursts that the ONU sends
+    unused = {"onu": LOCKED_ONU, "lane": 3, "preamble": 255, "payload": 60, "guard": 30,
+              "transmit": False}
+    builder.traffic([dict(unused) for _ in range(4)])
+    builder.flush()
+    builder.read_taps(LOCKED_ONU)
+    builder.drain()
+    sent = {"onu": LOCKED_ONU, "lane": 3, "preamble": 16, "payload": 60, "guard": 30}
+    builder.traffic([dict(sent) for _ in range(6)])
+    builder.flush()
+    builder.regs([REG_BURSTS])
+    builder.read_taps(LOCKED_ONU)
+    builder.drain()
+
+
+def fixed_channel(response):
+    return OnuChannel(None, peak=float(np.abs(response).sum()), shape=response)
+
+
+def present_margins(builder):
+    line_reset(builder, noise=0.0)
+    lanes = iter([0, 3, 6, 9, 12, 15, 2, 7])
+    for pattern, bursts in MARGIN_GROUPS:
+        set_pattern(builder, pattern)
+        plan = []
+        for onu, response, offset, h0, _ in bursts:
+            builder.onus[onu] = fixed_channel(response)
+            builder.write_taps(onu, tap_word([0, 0x40], h0, 0, 0))
+            plan.append({"onu": onu, "lane": next(lanes), "preamble": 16, "payload": 8,
+                         "guard": 24, "offset": offset})
+        builder.drain()
+        builder.traffic(plan)
+        for record, burst in zip(builder.bursts[-len(bursts):], bursts):
+            record["present"] = burst[4]
+        builder.flush()
+    builder.regs([REG_BURSTS])
+    for _, bursts in MARGIN_GROUPS:
+        for burst in bursts:
+            builder.read_taps(burst[0])
+    builder.drain()
+
+
 def case_absent(builder):
     start(builder)
     onu = 0xC5
@@ -860,6 +1028,14 @@ def case_absent(builder):
     builder.read_taps(onu)
     builder.read_taps(0xC6)
     builder.regs([REG_BURSTS, REG_STATUS])
+
+    # unused grants on a quiet line, on noise and on a line held at -1
+    quiet_grant(builder)
+    noise_grants(builder, NOISE_GRANTS)
+    locked_out(builder)
+
+    # bursts sent just above and just below the match threshold and counts
+    present_margins(builder)
 
 
 def case_registers(builder):

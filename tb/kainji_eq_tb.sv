@@ -240,6 +240,7 @@ module kainji_eq_tb;
     int     preamble;
     int     payload;
     int     lead;
+    int     previous_lead;
     burst_t burst;
 
     lane = int'(header[27:24]);
@@ -258,8 +259,11 @@ module kainji_eq_tb;
       return;
 
     // order, overlap
+    // A running burst's start lies behind T and reads a lead above 2^23, so only a burst
+    // still waiting to start can put an announcement out of order.
     if (previous_valid) begin
-      if (wrap24(start - previous_start) < 0)
+      previous_lead = (previous_start - time_base) & TIME_MASK;
+      if (previous_lead <= (1 << 23) && lead < previous_lead)
         return;
       if (wrap24(previous_last - start) >= 0)
         return;

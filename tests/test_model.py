@@ -13,10 +13,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import gen_cases  # noqa: E402
 import timing  # noqa: E402
 from channel import OnuChannel  # noqa: E402
-from datapath import TapUpdate, detect_block, soft_magnitude, soft_values  # noqa: E402
+from datapath import TapUpdate, detect_block, soft_magnitude, soft_values, tap_word  # noqa: E402
 from kainji_model import (  # noqa: E402
-    REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_SOFT, REG_STATUS, ST_ABSENT, ST_ORDER, KainjiModel,
-    default_tap_word,
+    REG_ANNOUNCE, REG_BURSTS, REG_GUARD, REG_SOFT, REG_STATUS, ST_ABSENT, ST_INITIALIZED, ST_ORDER,
+    ST_OVERLAP, KainjiModel, default_tap_word,
 )
 
 PATTERN = 0x135F
@@ -121,6 +121,96 @@ def test_absent_burst_keeps_taps():
     bursts, status = builder.rsp[-2][0], builder.rsp[-1][0]
     assert bursts == (1 << 16 | 1), hex(bursts)
     assert status & ST_ABSENT
+
+
+def responses(builder, count):
+    return [entry[0] for entry in builder.rsp[-count:]]
+
+
+def test_quiet_grant_keeps_taps():
+    for taps in (3, 5):
+        builder = gen_cases.CaseBuilder("quiet", taps, 51)
+        gen_cases.quiet_grant(builder)
+        # rst_n rises after the first four clocks, and reset ends two clocks later
+        words = [entry & (1 << 96) - 1 for entry in builder.stim[6:] if entry >> 96 & 1]
+        assert len(words) > 400 and not any(words), "line is not quiet"
+        bursts, high, low = responses(builder, 3)
+        assert bursts == 0x0001_0000, "FFE_TAPS %d: BURSTS %08x" % (taps, bursts)
+        stored = high << 32 | low
+        assert stored == gen_cases.QUIET_WORD, "FFE_TAPS %d: ONU 33 reads %016x" % (taps, stored)
+        assert [entry[4] for entry in log_entries(builder, "present")] == [False]
+
+
+def test_noise_grants_absent():
+    grants = 160
+    builder = gen_cases.CaseBuilder("noise", 3, 52)
+    gen_cases.noise_grants(builder, grants)
+    presence = log_entries(builder, "present")
+    present = [entry for entry in presence if entry[4]]
+    assert len(presence) == grants
+    assert not present, "%d of %d grants judged present" % (len(present), grants)
+
+    count = len(gen_cases.NOISE_WORDS)
+    values = responses(builder, 2 + 2 * count)
+    bursts, status = values[:2]
+    assert bursts == grants << 16, "BURSTS %08x" % bursts
+    assert status == ST_INITIALIZED | ST_ABSENT, "STATUS %08x" % status
+    for k, (onu, word) in enumerate(gen_cases.NOISE_WORDS):
+        stored = values[2 + 2 * k] << 32 | values[3 + 2 * k]
+        assert stored == word, "ONU %d reads %016x" % (onu, stored)
+
+
+def test_locked_out_onu_returns():
+    builder = gen_cases.CaseBuilder("locked", 3, 53)
+    gen_cases.locked_out(builder)
+    presence = [entry[4] for entry in log_entries(builder, "present")]
+    assert presence == [False] * 4 + [True] * 6, presence
+
+    high, low, bursts, _, _ = responses(builder, 5)
+    stored = high << 32 | low
+    assert stored == default_tap_word(0x20), "after the unused grants ONU 77 reads %016x" % stored
+    assert bursts == 0x0004_0006, "BURSTS %08x" % bursts
+    assert builder.model.tap_store[gen_cases.LOCKED_ONU] != default_tap_word(0x20)
+
+
+def test_order_while_running():
+    builder = gen_cases.CaseBuilder("order", 3, 54)
+    gen_cases.order_while_running(builder)
+    status, announce, same_start, earlier, rejected = responses(builder, 5)
+    assert status == ST_INITIALIZED, "STATUS %08x" % status
+    assert announce == 2, "ANNOUNCE %08x" % announce
+
+    running, far = log_entries(builder, "announce")[-4:-2]
+    assert running[5] == 2000 and running[6] == 0
+    assert far[7] == timing.HALF_RANGE - 100 and far[6] == 0
+    assert [entry.onu for entry in builder.model.queue] == [7]
+    assert builder.model.prev_start == far[2]
+
+    # against the waiting burst
+    assert same_start == ST_INITIALIZED | ST_OVERLAP, "STATUS %08x" % same_start
+    assert earlier == ST_INITIALIZED | ST_ORDER, "STATUS %08x" % earlier
+    assert rejected == 0x0002_0002, "ANNOUNCE %08x" % rejected
+
+
+def test_present_margins():
+    builder = gen_cases.CaseBuilder("margins", 3, 55)
+    gen_cases.present_margins(builder)
+    bursts = [burst for _, group in gen_cases.MARGIN_GROUPS for burst in group]
+    presence = log_entries(builder, "present")
+    assert [entry[1] for entry in presence] == [burst[0] for burst in bursts]
+    verdicts = [entry[4] for entry in presence]
+    assert verdicts == [burst[4] for burst in bursts], verdicts
+    counts = [tuple(entry[3]) for entry in presence]
+    assert counts == [(0, 0), (12, 4), (0, 0), (12, 4), (12, 1), (9, 2), (9, 3), (1, 12)], counts
+
+    # present bursts are written back, the others keep their words
+    values = responses(builder, 1 + 2 * len(bursts))
+    present = sum(1 for burst in bursts if burst[4])
+    assert values[0] == (len(bursts) - present) << 16 | present, "BURSTS %08x" % values[0]
+    for k, (onu, _, _, h0, verdict) in enumerate(bursts):
+        stored = values[1 + 2 * k] << 32 | values[2 + 2 * k]
+        written = tap_word([0, 0x40], h0, 0, 0)
+        assert (stored != written) == verdict, "ONU %02X reads %016x" % (onu, stored)
 
 
 def trained_handoff(lane, seed, channel_seed=99):

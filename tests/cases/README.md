@@ -38,11 +38,11 @@ the bench judges nothing before the block has been in reset.
 | `reset_traffic` |   8578 |     23 | resets with bursts in flight, a cut announcement, a held response, resets with a delimiter or last-word flag in every FFE and detector stage |
 | `reset_repeat`  |   7175 |     17 | 14 minimum resets on every clock of packet transfers and responses      |
 | `collisions`    |   3959 |     15 | recall, MAC access and stalls in neighbouring clocks, MAC writes to a burst in flight, writeback behind a recall, full response channel |
-| `limits`        |   5098 |     12 | lead 15/16 and 2^23/2^23+1, overlap, order, announcements failing several checks at once, 32 rejections, bad packets, full queue, W1C |
+| `limits`        |   6740 |     13 | lead 15/16 and 2^23/2^23+1, overlap, order, announcements failing several checks at once, 32 rejections, bad packets, full queue, W1C, a lead of 2^23 - 100 accepted while a 2000-word burst runs, then the same start rejected as overlap and one word earlier as order |
 | `lanes`         |  13776 |    522 | every start lane twice, first visits and trained ONUs, then 490 shortest bursts at full rate so ANNOUNCE counts past 512 |
 | `gaps`          |   4632 |     27 | fixed valid patterns (1101, 10, 100, long gaps) with bursts             |
 | `return`        |   2582 |     12 | ONUs back before their previous writeback, minimum guard and preamble   |
-| `absent`        |   3102 |      9 | announced bursts without transmission, stored taps survive             |
+| `absent`        |  11692 |     44 | announced bursts without transmission, stored taps survive, unused grants on a quiet line, on 1 LSB of noise (16 grants of eight ONUs) and on a line at -1, then six bursts of that ONU found present, and noiseless bursts at the edges of the present check (trainer output 4 and 5, h0 of 0x28 and -0x20, 11 and 12 matches, one match of a symbol value) |
 | `registers`     |   3565 |      7 | every address read and written, STEP change during a burst, new PATTERN, saturated FFE outputs |
 | `reset_start`   |   6517 |      7 | run from random register and macro contents: two minimum resets with samples running and a tap read in clock 0 after each, every register and tap-store word read back; before the second, a random word at every other tap-store address, a burst in the main FFE and a held response |
 | `soft_scale`    |   4629 |     21 | SOFT codes 0 to 3 over four ONUs of different sample level and stored h0, one change in a run of clocks without advance, two changes while a payload is in the ACS stages (the second in a clock without advance), a write to 0x12 that leaves SOFT alone, two bursts eight words apart with the write in the one cycle that gives each its own code, a reset from code 0 back to 2, a SOFT write offered in clock 0 after reset |
