@@ -37,14 +37,40 @@ NON_SCAN_PREFIX = "u_reset_sync."
 # run r13 had 89% of its fill area in decaps; its ECO stage put back fillers alone (0%).
 MIN_DECAP_SHARE = 0.75
 
+PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+
 failures = 0
+open_items = 0
+
+
+def pending_keys():
+    keys = set()
+    with open(PENDING) as rows:
+        for row in rows:
+            fields = row.split()
+            if fields and ":" not in fields[0]:
+                keys.add(fields[0])
+    return keys
+
+
+# A miss listed in signoff/pending (key floorplan_NAME) is printed as OPEN and does not fail the
+# run, and a listed item that passes fails it, so that the row is removed.
+OPEN_KEYS = pending_keys()
 
 
 def report(name, ok, detail):
-    global failures
-    print(f"{'PASS' if ok else 'FAIL'}  {name:<18} {detail}")
-    if not ok:
+    global failures, open_items
+    key = "floorplan_" + name.replace(" ", "_")
+    if key in OPEN_KEYS and ok:
+        print(f"FAIL  {name:<18} {detail}; passes, but signoff/pending lists {key}")
         failures += 1
+    elif key in OPEN_KEYS:
+        print(f"OPEN  {name:<18} {detail}; listed in signoff/pending as {key}")
+        open_items += 1
+    else:
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<18} {detail}")
+        if not ok:
+            failures += 1
 
 
 def load(path):
@@ -348,7 +374,8 @@ def main():
     else:
         sys.exit("usage: check_floorplan.py BUILD_DIR | --final ODB")
 
-    print(f"{failures} checks failed" if failures else "all checks passed")
+    opened = f", {open_items} open" if open_items else ""
+    print(f"{failures} checks failed{opened}" if failures else f"all checks passed{opened}")
     sys.exit(1 if failures else 0)
 
 
