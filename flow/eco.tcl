@@ -26,10 +26,65 @@ report_stage eco_before extracted
 # up to 6 ps in run r13 (1% of endpoints by more than 2.5 ps), so endpoints under 10 ps are mended.
 set hold_target 10
 
+# Clock slew at the register clock pins, in ps. Sign-off holds them to 60 ps at TT, and the
+# limit is applied here at SS, the slower of the loaded corners.
+set clock_slew_limit 60
+
+# The SRAM macros, which sign-off leaves out of this limit, keep their own clock buffers.
+proc slow_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $::macro_cells} continue
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc violations {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  return [expr {$setup < 0 || $hold < $::hold_target}]
+  return [expr {$setup < 0 || $hold < $::hold_target || [llength [slow_clock_pins]]}]
+}
+
+# Buffers on slow clock leaves. The tree of run r22 left one leaf buffer 99 um of wire from its
+# five flops, which read 94 ps of clock slew at TT. Each leaf net with a register clock pin over
+# the limit gets a buffer halfway between its driver and the centre of those pins, which then
+# hang on the buffer, so that each half of the wire is short.
+proc clock_slew_buffers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+  set leaves [dict create]
+  foreach pin [slow_clock_pins] {
+    set net [get_nets -of_objects $pin]
+    dict lappend leaves [get_full_name $net] [list $pin [get_property $pin slew_max]]
+  }
+  set count 0
+  dict for {net_name entries} $leaves {
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+    set count_pins [llength $pins]
+    set x [expr {($driver_x + double($sum_x) / $count_pins) / 2.0 / $dbu}]
+    set y [expr {($driver_y + double($sum_y) / $count_pins) / 2.0 / $dbu}]
+    set name eco_clock_[incr count]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "eco clock: %s, %d register pins up to %.1f ps, %s at (%.2f, %.2f) um" \
+      $net_name $count_pins $worst $name $x $y]
+  }
+  puts "eco clock: $count leaf buffers"
 }
 
 # Delay cells on extracted wires. repair_timing estimates the wires of every net that it touches:
@@ -131,6 +186,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+clock_slew_buffers $block
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 hold_delay_cells $block 3
