@@ -43,10 +43,32 @@ proc slow_clock_pins {} {
   return $pins
 }
 
+# Flop skew, in ps at SS with the derates in place. The own clock check holds the spread of flop
+# clock arrivals to 60 ps at every corner with the derates off, which is 63 ps here, and 58 ps
+# leaves room for the reroute.
+set flop_skew_target 58
+
+# flop clock arrivals at SS, latest first
+proc flop_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $::macro_cells} continue
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+  }
+  return [lsort -real -decreasing -index 0 $arrivals]
+}
+
+proc flop_skew {} {
+  set arrivals [flop_arrivals]
+  return [expr {[lindex $arrivals 0 0] - [lindex $arrivals end 0]}]
+}
+
 proc violations {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  return [expr {$setup < 0 || $hold < $::hold_target || [llength [slow_clock_pins]]}]
+  return [expr {$setup < 0 || $hold < $::hold_target || [llength [slow_clock_pins]]
+    || [flop_skew] > $::flop_skew_target}]
 }
 
 # Buffers on slow clock leaves. The tree of run r22 left one leaf buffer 99 um of wire from its
@@ -85,6 +107,53 @@ proc clock_slew_buffers {block} {
       $net_name $count_pins $worst $name $x $y]
   }
   puts "eco clock: $count leaf buffers"
+}
+
+# Buffers on early clock leaves. The tree of run r22 put five flops of u_mlse.u_block slice 3
+# 20 ps ahead of every other flop, and a dozen small leaves of u_mlse.u_block and u_ffe.u_window
+# up to 8 ps ahead of the rest, for 82 ps of flop skew at SS. Each leaf net with a flop earlier
+# than the latest flop less the target gets buffers in series ahead of its flops, one for each
+# 15 ps short, which is less than a BUFx12 adds at SS. The flops of those leaves have 160 ps or
+# more of setup slack at their outputs and 50 ps or more of hold slack at their inputs.
+proc clock_skew_buffers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+  set arrivals [flop_arrivals]
+  set floor [expr {[lindex $arrivals 0 0] - $::flop_skew_target}]
+  set early [dict create]
+  set flops [dict create]
+  foreach entry $arrivals {
+    lassign $entry arrival pin
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    dict lappend flops $net_name $pin
+    if {$arrival < $floor} {
+      dict set early $net_name $arrival
+    }
+  }
+  set count 0
+  dict for {net_name earliest} $early {
+    # only the flops move behind the buffers, so a net that also feeds buffers or gates keeps them
+    set pins [dict get $flops $net_name]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+    set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+    set stages [expr {int(ceil(($floor - $earliest) / 15.0))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set name eco_skew_[incr count]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    puts [format "eco skew: %s, %d pins, earliest %.1f ps against %.1f, %d buffers" \
+      $net_name [llength $pins] $earliest $floor $stages]
+  }
+  puts [format "eco skew: %d buffers, flop skew %.1f ps before" $count \
+    [expr {[lindex $arrivals 0 0] - [lindex $arrivals end 0]}]]
 }
 
 # Delay cells on extracted wires. repair_timing estimates the wires of every net that it touches:
@@ -187,6 +256,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 clock_slew_buffers $block
+clock_skew_buffers $block
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 hold_delay_cells $block 3
