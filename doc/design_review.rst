@@ -163,9 +163,11 @@ Second review
      - An announced burst that never arrives trains on noise, tracks the
        main tap to its limit and writes it back over the ONU's good taps.
      - serious
-     - The trainer counts sign matches with the reference late in the
-       preamble; the delimiter word's tag carries a present bit, and an
-       absent burst is neither tracked nor written back.
+     - The trainer counts the outputs late in the preamble that lie on
+       the reference symbol's side by more than an eighth of ``|h0|``.
+       With 12 of 16, two of each symbol value among them, the delimiter
+       word's tag carries a present bit, and an absent burst is neither
+       tracked nor written back. A quiet, offset or noisy line is absent.
      - ``absent``
    * - S4
      - The MAC had no exact way to know the time base: samples sent while
