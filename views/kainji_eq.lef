@@ -1390,7 +1390,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  7.584 0 7.608 0.24 ;
+        RECT  17.472 0 17.496 0.24 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1398,7 +1398,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.696 0 129.72 0.24 ;
+        RECT  129.264 0 129.288 0.24 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1406,7 +1406,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.904 0 137.928 0.24 ;
+        RECT  145.248 0 145.272 0.24 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1414,7 +1414,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.184 0 149.208 0.24 ;
+        RECT  154.032 0 154.056 0.24 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1422,7 +1422,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  161.664 0 161.688 0.24 ;
+        RECT  160.032 0 160.056 0.24 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1430,7 +1430,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  166.896 0 166.92 0.24 ;
+        RECT  170.4 0 170.424 0.24 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1438,7 +1438,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.44 0 181.464 0.24 ;
+        RECT  193.44 0 193.464 0.24 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1446,7 +1446,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.4 0 32.424 0.24 ;
+        RECT  31.104 0 31.128 0.24 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1454,7 +1454,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.064 0 38.088 0.24 ;
+        RECT  40.512 0 40.536 0.24 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1462,7 +1462,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.68 0 49.704 0.24 ;
+        RECT  57.984 0 58.008 0.24 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1470,7 +1470,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.384 0 60.408 0.24 ;
+        RECT  64.512 0 64.536 0.24 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1478,7 +1478,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.536 0 79.56 0.24 ;
+        RECT  82.512 0 82.536 0.24 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1486,7 +1486,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.056 0 85.08 0.24 ;
+        RECT  85.344 0 85.368 0.24 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1494,7 +1494,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.824 0 91.848 0.24 ;
+        RECT  94.08 0 94.104 0.24 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1502,7 +1502,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  111.648 0 111.672 0.24 ;
+        RECT  106.896 0 106.92 0.24 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1510,7 +1510,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.2 0 121.224 0.24 ;
+        RECT  115.008 0 115.032 0.24 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1518,7 +1518,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  10.704 0 10.728 0.24 ;
+        RECT  17.712 0 17.736 0.24 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1526,7 +1526,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.624 0 132.648 0.24 ;
+        RECT  135.168 0 135.192 0.24 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1534,7 +1534,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.504 0 147.528 0.24 ;
+        RECT  146.592 0 146.616 0.24 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1542,7 +1542,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.12 0 153.144 0.24 ;
+        RECT  154.608 0 154.632 0.24 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1550,7 +1550,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  163.632 0 163.656 0.24 ;
+        RECT  161.568 0 161.592 0.24 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1558,7 +1558,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.312 0 177.336 0.24 ;
+        RECT  171.744 0 171.768 0.24 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1566,7 +1566,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.864 0 192.888 0.24 ;
+        RECT  193.872 0 193.896 0.24 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1574,7 +1574,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.64 0 32.664 0.24 ;
+        RECT  30.768 0 30.792 0.24 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1582,7 +1582,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.272 0 40.296 0.24 ;
+        RECT  44.496 0 44.52 0.24 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1590,7 +1590,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.232 0 53.256 0.24 ;
+        RECT  57.072 0 57.096 0.24 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1598,7 +1598,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.328 0 65.352 0.24 ;
+        RECT  64.752 0 64.776 0.24 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1606,7 +1606,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.88 0 80.904 0.24 ;
+        RECT  81.456 0 81.48 0.24 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1614,7 +1614,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.464 0 88.488 0.24 ;
+        RECT  86.112 0 86.136 0.24 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1622,7 +1622,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.2 0 97.224 0.24 ;
+        RECT  91.728 0 91.752 0.24 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1630,7 +1630,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.448 0 116.472 0.24 ;
+        RECT  112.128 0 112.152 0.24 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1638,7 +1638,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.736 0 122.76 0.24 ;
+        RECT  126.048 0 126.072 0.24 ;
     END
   END scan_out[9]
   PIN smp_data[0]
