@@ -7,25 +7,17 @@ one per port. Each instance has one clock, one reset, the sample, decision,
 packet and response channels of the interface document (Kainji-EQ
 interface), and 16 scan chains.
 
-Every figure names the run that produced it. Run r14 is the latest run
-(flow at commit 7aef93a, views released in commit c1cec84, verdict SIGNOFF
-PASS). It took run r13's routed database (commit 29659fe: the same
-floorplan, grid, placement and tree) and ran the ECO stage, which added 27
-hold delay cells and routed the whole block again. Figures of the
-outline, pins and grid are r13's and hold for r14 unchanged: its LEF is
-word for word the same.
-
-These notes describe release 1.2 and, where it differs, release 1.3. Release
-1.3 adds the ``SOFT`` register at 0x02 (interface document, Registers) as
-an ECO on the same routed database (run r17), so outline, pins, grid,
-placement of every released cell and the clock tree stay those of release
-1.2. It adds 42 scan flops (Scan), and its LEF gives ``clk`` as
-``USE CLOCK``. Its views are under ``views/1.3``, from run r19's database,
-in which 2,298 nets were routed again and every other net keeps release
-1.2's wiring. Sign-off of that database passes every check but two open
-items: the ``nets_rerouted`` goal of the ECO stage (2,505 against 1,800)
-and one register that ``equiv`` leaves undecided, which an own proof
-settles (run r19). Release 1.3 is not yet recorded from a clean build.
+Every figure names the run that produced it. These notes describe
+release 1.4, built by run r22 from an empty build folder with the flow of
+commit 4fc883f and signed off (SIGNOFF PASS). Release 1.4 has the ``SOFT``
+register at 0x02 (interface document, Registers), which release 1.3 had
+added as an ECO on release 1.2's routed database, and the mended
+burst-present and order checks. Its outline, signal pins and power grid
+are release 1.2's, whose figures come from runs r13 and r14 where run r22
+did not measure them again, except the 32 scan pins, which the chains,
+stitched anew by location, place elsewhere on the south edge. Its LEF
+gives ``clk`` as ``USE SIGNAL``, as release 1.2's did, where release 1.3's
+gave ``USE CLOCK``.
 
 Outline and pins
 ----------------
@@ -38,30 +30,30 @@ inset by 2.16 um on every side.
 Figure                         Value                           Source
 =============================  ==============================  =========
 die, as floorplanned           197.64 x 131.76 um              floorplan
-die, in the LEF                197.64 x 131.76 um              run r13
-signal pins                    301                             run r13
+die, in the LEF                197.64 x 131.76 um              run r22
+signal pins                    301                             run r22
 =============================  ==============================  =========
 
 Each channel has its own edge. The spans below run from the first to the
-last pin centre in the run r13 LEF, which gives the exact pin positions.
+last pin centre in the run r22 LEF, which gives the exact pin positions.
 Pins on the same layer are at least 0.24 um apart.
 
 ==========================  ======  =====  ==============================
-Pins                        Edge    Layer  Span along the edge (run r13)
+Pins                        Edge    Layer  Span along the edge (run r22)
 ==========================  ======  =====  ==============================
 ``smp_*``                   west    M4     y = 54.25 to 77.29 um
 ``dec_*``                   east    M4     y = 54.01 to 77.53 um
 ``pkt_*``, ``rsp_*``        north   M5     x = 111.61 to 128.17 um
 ``clk``                     south   M5     x = 98.844 um
 ``rst_n``, ``scan_en``      south   M7     x = 101.07 and 99.02 um
-``scan_in``, ``scan_out``   south   M5     x = 7.60 to 185.05 um
+``scan_in``, ``scan_out``   south   M5     x = 17.48 to 193.88 um
 ==========================  ======  =====  ==============================
 
 The packet and response pins lie east of the delay line and west of the tap
 store. ``clk`` sits on the M5 track nearest the middle of the south edge,
 0.02 um east of it.
 
-The LEF of run r13 obstructs M1 to M9 and the LVT and SLVT implant layers
+The LEF of run r22 obstructs M1 to M9 and the LVT and SLVT implant layers
 over the whole outline, so the SoC routes no signal across the block and
 reaches it only at its pins. The block routes its own signals on M7 and
 below and keeps M8 and M9 for the power grid.
@@ -83,7 +75,7 @@ the pin by stacks of single cuts every 0.384 um, with the kit's ``VIA56``
 between M5 and M6.
 
 ====================================  ========================  ========================
-Grid                                  Run r10 (release 1.0)     Runs r13 and r14 (1.1, 1.2)
+Grid                                  Run r10 (release 1.0)     Runs r13 to r22 (1.1 to 1.4)
 ====================================  ========================  ========================
 M9 straps, per net                    1.6 um every 5.4 um       1.95 um every 5.9 um
 M9 straps in the LEF, per net         36                        34
@@ -130,15 +122,15 @@ whose array figures are those of ``flow/power_sources.py``.
      - VDD
      - ``flow/power_sources.py``
    * - M9 straps under each pad, per net
-     - 3 or 4 (28 VDD and 26 VSS sources in runs r13 and r14, 30 and 28 in run r10)
+     - 3 or 4 (28 VDD and 26 VSS sources in runs r13 to r22, 30 and 28 in run r10)
      - ``flow/power_sources.py``
 
 The static drop budget is 3% of the supply on each rail at TT with the
-``workload`` bench activity. Fed from the pad array above, run r14 dropped
-1.36% (9.5 mV) on ``VDD``, at the tap store, and 1.47% (10.3 mV) on
-``VSS``, beside a clock buffer at (88.9, 10.3) um. Run r14 estimates the
-power of one instance at 82.3 mW, so the eight instances draw about
-658 mW (see the estimates below).
+``workload`` bench activity. Fed from the pad array above, run r22 dropped
+1.63% (11.4 mV) on ``VDD``, at the clock buffer of an SRAM macro at
+(79.6, 120.2) um, and 1.56% (10.9 mV) on ``VSS``, at a clock buffer at
+(84.1, 11.3) um. Run r22 estimates the power of one instance at 82.9 mW,
+so the eight instances draw about 663 mW (see the estimates below).
 
 Clock
 -----
@@ -147,25 +139,25 @@ Clock
 scan shift. The block builds its own tree from the pin. The Liberty views
 state the tree as the shortest and longest path from ``clk`` to a register
 clock pin, and the clock check gives the mean and the latest arrival over
-the 11,012 flop clock pins. The port budgets below count from the mean
+the 11,058 flop clock pins. The port budgets below count from the mean
 arrival at the registers, for which the check's mean stands in.
 
 =======  ==============  =============  ============  ============  ================
 Corner   Tree path,      Tree path,     Flop mean     Flop latest   ``clk`` pin
          shortest (ps)   longest (ps)   (ps)          (ps)          (fF)
 =======  ==============  =============  ============  ============  ================
-SS       197.2           295.5          298.1         327.5         13.26
-TT       149.8           223.9          220.1         244.2         13.44
-FF       123.4           183.9          175.2         197.7         13.72
+SS       234.6           303.7          304.9         334.6         13.28
+TT       176.0           228.9          225.2         248.5         13.47
+FF       142.8           186.1          179.5         199.4         13.74
 =======  ==============  =============  ============  ============  ================
 
-Tree paths (rising edge) and pin capacitance are those of the run r14
-Liberty views, and the flop arrivals are from the clock check of run r14.
+Tree paths (rising edge) and pin capacitance are those of the run r22
+Liberty views, and the flop arrivals are from the clock check of run r22.
 The clock check drives ``clk`` through the ``BUFx4_ASAP7_75t_L`` of the
 port budgets, which the Liberty views leave out. The specification limits
-the latest clock pin to 400 ps at SS, and the check measured 327.5 ps there
-(run r14). The 371 port registers lie within 29.0 ps of the mean at SS
-(limit 50 ps, run r14). The SoC should bring the clock of the flops that
+the latest clock pin to 400 ps at SS, and the check measured 334.6 ps there
+(run r22). The 371 port registers lie within 24.6 ps of the mean at SS
+(limit 50 ps, run r22). The SoC should bring the clock of the flops that
 talk to the block to about the ``clk`` pin arrival plus the mean, so that
 the budgets below hold as written.
 
@@ -211,7 +203,7 @@ name their start word on this time base.
 
 The decisions and soft values of word ``w`` leave with ``dec_valid`` pulse
 ``w + 280``, a latency of exactly 281 advancing cycles whatever the gaps in
-``smp_valid``. Every bench run measured 281 with a spread of 0 (run r14).
+``smp_valid``. Every bench run measured 281 with a spread of 0 (run r22).
 Ranging relies on this constant, so the SoC's own paths from the ADC
 gearbox to ``smp_data`` and from the decision ports to the FEC must keep a
 constant latency as well.
@@ -239,45 +231,25 @@ Ports                                                       Direction  Budget (p
 The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input and a
 load of 5 fF on every port, 30 ps of setup and 8 ps of hold uncertainty, and
 5% on-chip variation. The SRAM macros get 10% instead, on their
-clock-to-output delays and on their setup and hold times. In the shift
-mode the period is 10 ns and every port budget is 4000 ps. ``scan_en`` is held low in
-mission mode, where it also holds the clock gates' test enable low.
+clock-to-output delays and on their setup and hold times. In the shift mode
+the period is 10 ns and every port budget is 4000 ps. ``scan_en`` is held
+low in mission mode, where it also holds the clock gates' test enable low.
 
 Scan
 ----
 
-Every flop except the two of the reset synchronizer is a scan flop, 11,010
-in run r14, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Both ends
-of every chain lie on the south edge. While ``scan_en`` is high every clock
-gate passes the clock, and the SRAM macros neither read nor write, so shift
-leaves the delay line and the tap store as they were.
+Every flop except the two of the reset synchronizer is a scan flop, 11,056
+in run r22, in 16 chains of 691 flops from ``scan_in[i]`` to
+``scan_out[i]``. Both ends of every chain lie on the south edge. While
+``scan_en`` is high every clock gate passes the clock, and the SRAM macros
+neither read nor write, so shift leaves the delay line and the tap store as
+they were.
 
-=====================  ======  ========================
-Chains                 Length  ``scan_out`` polarity
-=====================  ======  ========================
-0 to 6 and 8 to 14     688     as shifted in
-7 and 15               689     inverted
-=====================  ======  ========================
-
-The lengths are those of run r14. The scan flop has only an inverted
-output, so a bit leaves a chain of odd length inverted.
-
-Release 1.3 has 11,052 scan flops. Its 42 new flops (the two ``SOFT`` bits
-and the high gap bits that the detector stages now register) are spread
-over every chain, so that the chains still differ by one flop at most:
-
-=====================  ======  ========================
-Chains (release 1.3)   Length  ``scan_out`` polarity
-=====================  ======  ========================
-0 to 10 and 15         691     inverted
-11 to 14               690     as shifted in
-=====================  ======  ========================
-
-These lengths are those of the ECO's chain file in run r17
-(``build/eco/kainji_eq/scan_chains.txt``). The shift
-simulation passed all 16 chains on the routed netlist (run r14). Only the
-shift has been verified, and no capture patterns or fault coverage exist
-yet.
+The scan flop has only an inverted output, so a bit leaves a chain of odd
+length inverted, which is every chain of release 1.4. The shift simulation
+passed all 16 chains on the routed netlist (run r22, 1,482 cycles). Only
+the shift has been verified, and no capture patterns or fault coverage
+exist yet.
 
 Hand-off views
 --------------
@@ -286,7 +258,7 @@ Hand-off views
 ``build/kainji_eq/final.odb``, one OpenROAD session a view, and
 ``flow/check_views.py`` holds the netlist and the Liberty pins to the LEF.
 ``make views-release`` copies the LEF and the three Liberty views into
-``views/``. The run r14 views passed that check, and sign-off found the
+``views/``. The run r22 views passed that check, and sign-off found the
 released views equal to those built from its database.
 
 =============  ========================  ===================================================
@@ -327,42 +299,43 @@ stand-in of 2.5 mW per ``fakeregfile_128x64`` and 0.5 mW per
   are taken 10% longer for setup and 10% shorter for hold, and their setup
   and hold times 10% longer (55 ps for the typical view's 50). The SS and
   FF Liberty views carry them wherever a path reaches the delay line or the tap store.
-* The power of 82.3 mW (run r14). It also leaves out glitch power, because
+* The power of 82.9 mW (run r22). It also leaves out glitch power, because
   the activity comes from a run without cell delays.
-* The IR drop, whose worst node lies at a delay-line macro.
+* The IR drop, whose worst node lies at an SRAM macro's clock buffer.
 
 Sign-off
 --------
 
-Run r14 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
+Run r22 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
 ``antenna``, ``levels``, ``faults`` and ``record`` did not apply. Its
 thinnest figures:
 
 =====================================  ==================================  ==================
-Item                                   Measured (run r14)                  Limit
+Item                                   Measured (run r22)                  Limit
 =====================================  ==================================  ==================
-setup slack at SS                      +10.3 ps, both modes                0
-hold slack at FF                       +7.2 ps, both modes                 0
-static IR drop                         1.36% on ``VDD``, 1.47% on ``VSS``  3%
-clock slew at TT                       38.0 ps                             60 ps
-flop skew (own check)                  46.3 ps at SS, 36.4 at TT,          60 ps
-                                       32.2 at FF
+setup slack at SS                      +9.5 ps in ``func``                 0
+hold slack at FF                       +8.4 ps, both modes                 0
+static IR drop                         1.63% on ``VDD``, 1.56% on ``VSS``  3%
+clock slew at TT                       50.1 ps                             60 ps
+flop skew (own check)                  55.6 ps at SS, 41.9 at TT,          60 ps
+                                       35.0 at FF
 =====================================  ==================================  ==================
 
-Hold inside the block has 7.2 ps to spare at FF, after 8 ps of hold
-uncertainty, on ``u_mlse.g_stage[5]``; the five thinnest hold endpoints
-(7.2 to 9.6 ps) lie in ``u_mlse`` and ``u_ffe``. A flat timing of the SoC
-with this block's netlist and SPEF can read hold a few picoseconds worse
-than the block alone. The block's ECO stage mends every endpoint under
-10 ps on its own extracted wires before its last route, to leave room for
-that. The release before (1.1, run r13) had 0.6 ps.
+Hold inside the block has 8.4 ps to spare at FF, after 8 ps of hold
+uncertainty, on a flop of ``u_mlse.u_block`` that the ECO stage put behind
+two clock buffers to bring its early leaf in line with the rest. A flat
+timing of the SoC with this block's netlist and SPEF can read hold a few
+picoseconds worse than the block alone. The block's ECO stage mends every
+endpoint under 10 ps on its own extracted wires before its last route, to
+leave room for that.
 
 Some checks were limited by the kit or left parts out:
 
 * The kit has no antenna rules, so antenna was not checked.
 * The kit has no LVS deck. Metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
-* The DRC deck ran on 56 of the die's 280 windows, and 36,403 markers in 17
-  rules that stock blocks break as well were not judged (run r14).
-* Equivalence with the RTL was checked with ``scan_en`` low only, and 3 of
-  34,076 compare points rest on random cycles (run r14).
+* The DRC deck ran on 56 of the die's 280 windows, and 36,775 markers in 17
+  rules that stock blocks break as well were not judged (run r22).
+* Equivalence with the RTL was checked with ``scan_en`` low only, and in
+  the ``rtl`` check 4 of 34,214 compare points rest on 20,000 random
+  cycles (run r22).

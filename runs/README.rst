@@ -55,6 +55,9 @@ r20    ba93470  ECO reroute     +10.3     0         +7.2      0         0      8
 r20    ba93470  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      empty folder, SIGNOFF OPEN
 r21    beca334  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      flow extraction, r20's DEF
 r21    18ec8d2  ECO SLVT fix    +7.5      0         +7.1      0         0      84,723      sign-off, SIGNOFF OPEN
+r22    08e90a5  global route    -3.2      -11.0     +11.2     0         n/a    85,253      release 1.4, new layout
+r22    08e90a5  ECO reroute     +4.1      0         +8.8      0         0      85,288      sign-off, clock slew fails
+r22    4fc883f  ECO reroute     +9.5      0         +8.4      0         0      85,313      sign-off, SIGNOFF PASS
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
 Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
@@ -110,3 +113,11 @@ makes its swaps in a fixed order, from run r20's build folder
 after the SLVT fix: two runs of the edit gave byte-equal databases, and
 the final DEF equals run r20's byte for byte. Its second is sign-off's on
 that database at commit 18ec8d2, with the same two open items as run r20.
+
+Run r22 built release 1.4 (the soft-value scale in the RTL, the mended
+present and order checks, the macros' check derate) from an empty build
+folder (``runs/r22-release-1.4.rst``). Its first row is the flow's own
+timing at global route; the second and third are sign-off's on the first
+and the final database. The final ECO stage, of commit 4fc883f, reran from
+the saved routed database with buffers on one slow and 13 early clock
+leaves.
