@@ -165,8 +165,9 @@ What stays open
 
 * Utilization at floorplan, 53.2% against 52% within one point, with its
   row in ``signoff/pending``. The outline was kept.
-* CI took 1,322 s (commit 79e5711) and 1,414 s (commit 90319cb), both at
-  the lowest priority beside this run, over the 20-minute aim.
+* CI took 1,322 s (commit 79e5711) and 1,414 s (commit 90319cb) at the
+  lowest priority beside this run, and 1,365 s for a clean clone of commit
+  cec8edc on an idle machine, over the 20-minute aim.
 * The 16 noisy grants of the ``absent`` case reach at most 11 sign matches
   under the old rule at their seed, so on noise only the 160-grant model
   check separates the two rules.
