@@ -218,7 +218,7 @@ fix are r08's sign-off and own-check readings.
      - The outline was recomputed from each synthesis, and r08's die came
        out 1.479:1 against the 1.5:1 target.
      - minor
-     - The die is fixed at 197.64 x 131.76 um in the floorplan script.
+     - The die is fixed in the floorplan script (198.612 x 131.76 um).
        The floorplan check holds the aspect within 0.5%, the area within
        26,600 um2 and the utilization within one point of 52%.
      - ``flow/check_floorplan.py`` in CI (layout-check) and on the final

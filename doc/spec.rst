@@ -361,13 +361,15 @@ clocks, during which ``pkt_ready`` is low.
 Floorplan
 ---------
 
-The outline is fixed: the die is 197.64 x 131.76 um (1.5 to 1, 26,041 um2),
-with 2.16 um margins round a core of 3,580 sites by 472 rows. The core
-height is a whole number of eight-row steps (2.16 um), so that macros flush
-with the north edge keep their pins on M4 tracks. On the synthesized
-netlist after scan flop replacement, standard cells and macros fill 52.8%
-of the core. Clock tree, hold buffers and repair add about ten points of
-utilization on top.
+The outline is fixed: the die is 198.612 x 131.76 um (1.507 to 1,
+26,169 um2), with 2.16 um margins round a core of 3,598 sites by 472 rows.
+The core height is a whole number of eight-row steps (2.16 um), so that
+macros flush with the north edge keep their pins on M4 tracks. One step
+more would take the die past 26,600 um2 at 1.5 to 1, so the core is made
+as wide as the 0.5% aspect tolerance allows instead. On the synthesized
+netlist after scan flop replacement, standard cells and macros fill 52.9%
+of the core (run r23), within one point of the 52% target. Clock tree, hold
+buffers and repair add about ten points of utilization on top.
 
 The four delay-line macros stand in two ranks on either side of a 24 um
 channel from x = 77.16 to 101.16 um, just west of the middle, and the tap

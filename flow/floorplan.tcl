@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The die is fixed at 1.5:1. With 2.16 um margins the core is 3580 sites by 472 rows, a height of
-# 59 steps of eight rows, so that macros flush with the north edge keep their pins on M4 tracks.
-set die_width 197.64
+# With 2.16 um margins the core is 3598 sites by 472 rows. The height is 59 steps of eight rows, so
+# that macros flush with the north edge keep their pins on M4 tracks, and the next step would pass
+# the die-area goal at 1.5:1. The width is the widest that stays within half a percent of 1.5:1,
+# which brings the netlist to 52.9% of the core.
+set die_width 198.612
 set die_height 131.76
 set margin 2.16
 set site_width 0.054
