@@ -8,13 +8,13 @@ END UNITS
 MACRO kainji_eq
   FOREIGN kainji_eq 0 0 ;
   CLASS BLOCK ;
-  SIZE 197.64 BY 131.76 ;
+  SIZE 198.612 BY 131.76 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.832 0 98.856 0.24 ;
+        RECT  99.312 0 99.336 0.24 ;
     END
   END clk
   PIN dec_data[0]
@@ -22,7 +22,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 54 197.64 54.024 ;
+        RECT  198.528 54 198.612 54.024 ;
     END
   END dec_data[0]
   PIN dec_data[10]
@@ -30,7 +30,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 71.76 197.64 71.784 ;
+        RECT  198.528 71.76 198.612 71.784 ;
     END
   END dec_data[10]
   PIN dec_data[11]
@@ -38,7 +38,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 65.52 197.64 65.544 ;
+        RECT  198.528 65.52 198.612 65.544 ;
     END
   END dec_data[11]
   PIN dec_data[12]
@@ -46,7 +46,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 77.52 197.64 77.544 ;
+        RECT  198.528 77.52 198.612 77.544 ;
     END
   END dec_data[12]
   PIN dec_data[13]
@@ -54,7 +54,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 65.28 197.64 65.304 ;
+        RECT  198.528 65.28 198.612 65.304 ;
     END
   END dec_data[13]
   PIN dec_data[14]
@@ -62,7 +62,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 65.04 197.64 65.064 ;
+        RECT  198.528 65.04 198.612 65.064 ;
     END
   END dec_data[14]
   PIN dec_data[15]
@@ -70,7 +70,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 75.12 197.64 75.144 ;
+        RECT  198.528 75.12 198.612 75.144 ;
     END
   END dec_data[15]
   PIN dec_data[1]
@@ -78,7 +78,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 66.24 197.64 66.264 ;
+        RECT  198.528 66.24 198.612 66.264 ;
     END
   END dec_data[1]
   PIN dec_data[2]
@@ -86,7 +86,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 64.56 197.64 64.584 ;
+        RECT  198.528 64.56 198.612 64.584 ;
     END
   END dec_data[2]
   PIN dec_data[3]
@@ -94,7 +94,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 64.32 197.64 64.344 ;
+        RECT  198.528 64.32 198.612 64.344 ;
     END
   END dec_data[3]
   PIN dec_data[4]
@@ -102,7 +102,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 64.08 197.64 64.104 ;
+        RECT  198.528 64.08 198.612 64.104 ;
     END
   END dec_data[4]
   PIN dec_data[5]
@@ -110,7 +110,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 72.24 197.64 72.264 ;
+        RECT  198.528 72.24 198.612 72.264 ;
     END
   END dec_data[5]
   PIN dec_data[6]
@@ -118,7 +118,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 63.84 197.64 63.864 ;
+        RECT  198.528 63.84 198.612 63.864 ;
     END
   END dec_data[6]
   PIN dec_data[7]
@@ -126,7 +126,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 63.6 197.64 63.624 ;
+        RECT  198.528 63.6 198.612 63.624 ;
     END
   END dec_data[7]
   PIN dec_data[8]
@@ -134,7 +134,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 76.56 197.64 76.584 ;
+        RECT  198.528 76.56 198.612 76.584 ;
     END
   END dec_data[8]
   PIN dec_data[9]
@@ -142,7 +142,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 66.72 197.64 66.744 ;
+        RECT  198.528 66.72 198.612 66.744 ;
     END
   END dec_data[9]
   PIN dec_first
@@ -150,7 +150,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 72.48 197.64 72.504 ;
+        RECT  198.528 72.48 198.612 72.504 ;
     END
   END dec_first
   PIN dec_last
@@ -158,7 +158,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 62.88 197.64 62.904 ;
+        RECT  198.528 62.88 198.612 62.904 ;
     END
   END dec_last
   PIN dec_soft[0]
@@ -166,7 +166,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 75.36 197.64 75.384 ;
+        RECT  198.528 75.36 198.612 75.384 ;
     END
   END dec_soft[0]
   PIN dec_soft[10]
@@ -174,7 +174,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 66.96 197.64 66.984 ;
+        RECT  198.528 66.96 198.612 66.984 ;
     END
   END dec_soft[10]
   PIN dec_soft[11]
@@ -182,7 +182,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 62.4 197.64 62.424 ;
+        RECT  198.528 62.4 198.612 62.424 ;
     END
   END dec_soft[11]
   PIN dec_soft[12]
@@ -190,7 +190,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 72.72 197.64 72.744 ;
+        RECT  198.528 72.72 198.612 72.744 ;
     END
   END dec_soft[12]
   PIN dec_soft[13]
@@ -198,7 +198,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 61.92 197.64 61.944 ;
+        RECT  198.528 61.92 198.612 61.944 ;
     END
   END dec_soft[13]
   PIN dec_soft[14]
@@ -206,7 +206,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 67.2 197.64 67.224 ;
+        RECT  198.528 67.2 198.612 67.224 ;
     END
   END dec_soft[14]
   PIN dec_soft[15]
@@ -214,7 +214,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 61.68 197.64 61.704 ;
+        RECT  198.528 61.68 198.612 61.704 ;
     END
   END dec_soft[15]
   PIN dec_soft[16]
@@ -222,7 +222,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 61.44 197.64 61.464 ;
+        RECT  198.528 61.44 198.612 61.464 ;
     END
   END dec_soft[16]
   PIN dec_soft[17]
@@ -230,7 +230,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 72.96 197.64 72.984 ;
+        RECT  198.528 72.96 198.612 72.984 ;
     END
   END dec_soft[17]
   PIN dec_soft[18]
@@ -238,7 +238,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 67.44 197.64 67.464 ;
+        RECT  198.528 67.44 198.612 67.464 ;
     END
   END dec_soft[18]
   PIN dec_soft[19]
@@ -246,7 +246,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 60.96 197.64 60.984 ;
+        RECT  198.528 60.96 198.612 60.984 ;
     END
   END dec_soft[19]
   PIN dec_soft[1]
@@ -254,7 +254,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 60.72 197.64 60.744 ;
+        RECT  198.528 60.72 198.612 60.744 ;
     END
   END dec_soft[1]
   PIN dec_soft[20]
@@ -262,7 +262,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 63.36 197.64 63.384 ;
+        RECT  198.528 63.36 198.612 63.384 ;
     END
   END dec_soft[20]
   PIN dec_soft[21]
@@ -270,7 +270,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 73.2 197.64 73.224 ;
+        RECT  198.528 73.2 198.612 73.224 ;
     END
   END dec_soft[21]
   PIN dec_soft[22]
@@ -278,7 +278,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 75.6 197.64 75.624 ;
+        RECT  198.528 75.6 198.612 75.624 ;
     END
   END dec_soft[22]
   PIN dec_soft[23]
@@ -286,7 +286,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 60.24 197.64 60.264 ;
+        RECT  198.528 60.24 198.612 60.264 ;
     END
   END dec_soft[23]
   PIN dec_soft[24]
@@ -294,7 +294,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 59.76 197.64 59.784 ;
+        RECT  198.528 59.76 198.612 59.784 ;
     END
   END dec_soft[24]
   PIN dec_soft[25]
@@ -302,7 +302,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 67.92 197.64 67.944 ;
+        RECT  198.528 67.92 198.612 67.944 ;
     END
   END dec_soft[25]
   PIN dec_soft[26]
@@ -310,7 +310,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 59.52 197.64 59.544 ;
+        RECT  198.528 59.52 198.612 59.544 ;
     END
   END dec_soft[26]
   PIN dec_soft[27]
@@ -318,7 +318,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 73.44 197.64 73.464 ;
+        RECT  198.528 73.44 198.612 73.464 ;
     END
   END dec_soft[27]
   PIN dec_soft[28]
@@ -326,7 +326,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 59.04 197.64 59.064 ;
+        RECT  198.528 59.04 198.612 59.064 ;
     END
   END dec_soft[28]
   PIN dec_soft[29]
@@ -334,7 +334,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 68.16 197.64 68.184 ;
+        RECT  198.528 68.16 198.612 68.184 ;
     END
   END dec_soft[29]
   PIN dec_soft[2]
@@ -342,7 +342,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 62.64 197.64 62.664 ;
+        RECT  198.528 62.64 198.612 62.664 ;
     END
   END dec_soft[2]
   PIN dec_soft[30]
@@ -350,7 +350,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 76.8 197.64 76.824 ;
+        RECT  198.528 76.8 198.612 76.824 ;
     END
   END dec_soft[30]
   PIN dec_soft[31]
@@ -358,7 +358,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 73.68 197.64 73.704 ;
+        RECT  198.528 73.68 198.612 73.704 ;
     END
   END dec_soft[31]
   PIN dec_soft[32]
@@ -366,7 +366,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 68.4 197.64 68.424 ;
+        RECT  198.528 68.4 198.612 68.424 ;
     END
   END dec_soft[32]
   PIN dec_soft[33]
@@ -374,7 +374,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 58.08 197.64 58.104 ;
+        RECT  198.528 58.08 198.612 58.104 ;
     END
   END dec_soft[33]
   PIN dec_soft[34]
@@ -382,7 +382,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 57.84 197.64 57.864 ;
+        RECT  198.528 57.84 198.612 57.864 ;
     END
   END dec_soft[34]
   PIN dec_soft[35]
@@ -390,7 +390,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 75.84 197.64 75.864 ;
+        RECT  198.528 75.84 198.612 75.864 ;
     END
   END dec_soft[35]
   PIN dec_soft[36]
@@ -398,7 +398,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 68.64 197.64 68.664 ;
+        RECT  198.528 68.64 198.612 68.664 ;
     END
   END dec_soft[36]
   PIN dec_soft[37]
@@ -406,7 +406,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 67.68 197.64 67.704 ;
+        RECT  198.528 67.68 198.612 67.704 ;
     END
   END dec_soft[37]
   PIN dec_soft[38]
@@ -414,7 +414,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 59.28 197.64 59.304 ;
+        RECT  198.528 59.28 198.612 59.304 ;
     END
   END dec_soft[38]
   PIN dec_soft[39]
@@ -422,7 +422,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 73.92 197.64 73.944 ;
+        RECT  198.528 73.92 198.612 73.944 ;
     END
   END dec_soft[39]
   PIN dec_soft[3]
@@ -430,7 +430,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 68.88 197.64 68.904 ;
+        RECT  198.528 68.88 198.612 68.904 ;
     END
   END dec_soft[3]
   PIN dec_soft[40]
@@ -438,7 +438,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 57.36 197.64 57.384 ;
+        RECT  198.528 57.36 198.612 57.384 ;
     END
   END dec_soft[40]
   PIN dec_soft[41]
@@ -446,7 +446,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 58.8 197.64 58.824 ;
+        RECT  198.528 58.8 198.612 58.824 ;
     END
   END dec_soft[41]
   PIN dec_soft[42]
@@ -454,7 +454,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 61.2 197.64 61.224 ;
+        RECT  198.528 61.2 198.612 61.224 ;
     END
   END dec_soft[42]
   PIN dec_soft[43]
@@ -462,7 +462,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 69.12 197.64 69.144 ;
+        RECT  198.528 69.12 198.612 69.144 ;
     END
   END dec_soft[43]
   PIN dec_soft[44]
@@ -470,7 +470,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 77.28 197.64 77.304 ;
+        RECT  198.528 77.28 198.612 77.304 ;
     END
   END dec_soft[44]
   PIN dec_soft[45]
@@ -478,7 +478,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 76.08 197.64 76.104 ;
+        RECT  198.528 76.08 198.612 76.104 ;
     END
   END dec_soft[45]
   PIN dec_soft[46]
@@ -486,7 +486,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 56.64 197.64 56.664 ;
+        RECT  198.528 56.64 198.612 56.664 ;
     END
   END dec_soft[46]
   PIN dec_soft[47]
@@ -494,7 +494,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 69.36 197.64 69.384 ;
+        RECT  198.528 69.36 198.612 69.384 ;
     END
   END dec_soft[47]
   PIN dec_soft[48]
@@ -502,7 +502,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 63.12 197.64 63.144 ;
+        RECT  198.528 63.12 198.612 63.144 ;
     END
   END dec_soft[48]
   PIN dec_soft[49]
@@ -510,7 +510,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 74.16 197.64 74.184 ;
+        RECT  198.528 74.16 198.612 74.184 ;
     END
   END dec_soft[49]
   PIN dec_soft[4]
@@ -518,7 +518,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 56.4 197.64 56.424 ;
+        RECT  198.528 56.4 198.612 56.424 ;
     END
   END dec_soft[4]
   PIN dec_soft[50]
@@ -526,7 +526,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 69.6 197.64 69.624 ;
+        RECT  198.528 69.6 198.612 69.624 ;
     END
   END dec_soft[50]
   PIN dec_soft[51]
@@ -534,7 +534,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 64.8 197.64 64.824 ;
+        RECT  198.528 64.8 198.612 64.824 ;
     END
   END dec_soft[51]
   PIN dec_soft[52]
@@ -542,7 +542,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 56.88 197.64 56.904 ;
+        RECT  198.528 56.88 198.612 56.904 ;
     END
   END dec_soft[52]
   PIN dec_soft[53]
@@ -550,7 +550,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 65.76 197.64 65.784 ;
+        RECT  198.528 65.76 198.612 65.784 ;
     END
   END dec_soft[53]
   PIN dec_soft[54]
@@ -558,7 +558,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 69.84 197.64 69.864 ;
+        RECT  198.528 69.84 198.612 69.864 ;
     END
   END dec_soft[54]
   PIN dec_soft[55]
@@ -566,7 +566,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 55.92 197.64 55.944 ;
+        RECT  198.528 55.92 198.612 55.944 ;
     END
   END dec_soft[55]
   PIN dec_soft[56]
@@ -574,7 +574,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 55.68 197.64 55.704 ;
+        RECT  198.528 55.68 198.612 55.704 ;
     END
   END dec_soft[56]
   PIN dec_soft[57]
@@ -582,7 +582,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 55.44 197.64 55.464 ;
+        RECT  198.528 55.44 198.612 55.464 ;
     END
   END dec_soft[57]
   PIN dec_soft[58]
@@ -590,7 +590,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 70.08 197.64 70.104 ;
+        RECT  198.528 70.08 198.612 70.104 ;
     END
   END dec_soft[58]
   PIN dec_soft[59]
@@ -598,7 +598,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 74.4 197.64 74.424 ;
+        RECT  198.528 74.4 198.612 74.424 ;
     END
   END dec_soft[59]
   PIN dec_soft[5]
@@ -606,7 +606,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 62.16 197.64 62.184 ;
+        RECT  198.528 62.16 198.612 62.184 ;
     END
   END dec_soft[5]
   PIN dec_soft[60]
@@ -614,7 +614,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 55.2 197.64 55.224 ;
+        RECT  198.528 55.2 198.612 55.224 ;
     END
   END dec_soft[60]
   PIN dec_soft[61]
@@ -622,7 +622,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 70.32 197.64 70.344 ;
+        RECT  198.528 70.32 198.612 70.344 ;
     END
   END dec_soft[61]
   PIN dec_soft[62]
@@ -630,7 +630,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 54.96 197.64 54.984 ;
+        RECT  198.528 54.96 198.612 54.984 ;
     END
   END dec_soft[62]
   PIN dec_soft[63]
@@ -638,7 +638,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 54.72 197.64 54.744 ;
+        RECT  198.528 54.72 198.612 54.744 ;
     END
   END dec_soft[63]
   PIN dec_soft[64]
@@ -646,7 +646,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 66.48 197.64 66.504 ;
+        RECT  198.528 66.48 198.612 66.504 ;
     END
   END dec_soft[64]
   PIN dec_soft[65]
@@ -654,7 +654,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 70.56 197.64 70.584 ;
+        RECT  198.528 70.56 198.612 70.584 ;
     END
   END dec_soft[65]
   PIN dec_soft[66]
@@ -662,7 +662,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 58.56 197.64 58.584 ;
+        RECT  198.528 58.56 198.612 58.584 ;
     END
   END dec_soft[66]
   PIN dec_soft[67]
@@ -670,7 +670,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 77.04 197.64 77.064 ;
+        RECT  198.528 77.04 198.612 77.064 ;
     END
   END dec_soft[67]
   PIN dec_soft[68]
@@ -678,7 +678,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 74.64 197.64 74.664 ;
+        RECT  198.528 74.64 198.612 74.664 ;
     END
   END dec_soft[68]
   PIN dec_soft[69]
@@ -686,7 +686,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 70.8 197.64 70.824 ;
+        RECT  198.528 70.8 198.612 70.824 ;
     END
   END dec_soft[69]
   PIN dec_soft[6]
@@ -694,7 +694,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 76.32 197.64 76.344 ;
+        RECT  198.528 76.32 198.612 76.344 ;
     END
   END dec_soft[6]
   PIN dec_soft[70]
@@ -702,7 +702,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 54.48 197.64 54.504 ;
+        RECT  198.528 54.48 198.612 54.504 ;
     END
   END dec_soft[70]
   PIN dec_soft[71]
@@ -710,7 +710,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 60.48 197.64 60.504 ;
+        RECT  198.528 60.48 198.612 60.504 ;
     END
   END dec_soft[71]
   PIN dec_soft[72]
@@ -718,7 +718,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 71.04 197.64 71.064 ;
+        RECT  198.528 71.04 198.612 71.064 ;
     END
   END dec_soft[72]
   PIN dec_soft[73]
@@ -726,7 +726,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 58.32 197.64 58.344 ;
+        RECT  198.528 58.32 198.612 58.344 ;
     END
   END dec_soft[73]
   PIN dec_soft[74]
@@ -734,7 +734,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 57.12 197.64 57.144 ;
+        RECT  198.528 57.12 198.612 57.144 ;
     END
   END dec_soft[74]
   PIN dec_soft[75]
@@ -742,7 +742,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 72 197.64 72.024 ;
+        RECT  198.528 72 198.612 72.024 ;
     END
   END dec_soft[75]
   PIN dec_soft[76]
@@ -750,7 +750,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 71.28 197.64 71.304 ;
+        RECT  198.528 71.28 198.612 71.304 ;
     END
   END dec_soft[76]
   PIN dec_soft[77]
@@ -758,7 +758,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 66 197.64 66.024 ;
+        RECT  198.528 66 198.612 66.024 ;
     END
   END dec_soft[77]
   PIN dec_soft[78]
@@ -766,7 +766,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 57.6 197.64 57.624 ;
+        RECT  198.528 57.6 198.612 57.624 ;
     END
   END dec_soft[78]
   PIN dec_soft[79]
@@ -774,7 +774,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 74.88 197.64 74.904 ;
+        RECT  198.528 74.88 198.612 74.904 ;
     END
   END dec_soft[79]
   PIN dec_soft[7]
@@ -782,7 +782,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 71.52 197.64 71.544 ;
+        RECT  198.528 71.52 198.612 71.544 ;
     END
   END dec_soft[7]
   PIN dec_soft[8]
@@ -790,7 +790,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 56.16 197.64 56.184 ;
+        RECT  198.528 56.16 198.612 56.184 ;
     END
   END dec_soft[8]
   PIN dec_soft[9]
@@ -798,7 +798,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 54.24 197.64 54.264 ;
+        RECT  198.528 54.24 198.612 54.264 ;
     END
   END dec_soft[9]
   PIN dec_valid
@@ -806,7 +806,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  197.556 60 197.64 60.024 ;
+        RECT  198.528 60 198.612 60.024 ;
     END
   END dec_valid
   PIN pkt_data[0]
@@ -1373,16 +1373,16 @@ MACRO kainji_eq
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  101.056 0 101.088 0.069 ;
+      LAYER M5 ;
+        RECT  97.2 0 97.224 0.084 ;
     END
   END rst_n
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  99.008 0 99.04 0.069 ;
+      LAYER M5 ;
+        RECT  99.36 0 99.384 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1390,7 +1390,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.472 0 17.496 0.24 ;
+        RECT  7.152 0 7.176 0.24 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1398,7 +1398,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.264 0 129.288 0.24 ;
+        RECT  132.096 0 132.12 0.24 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1406,7 +1406,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.248 0 145.272 0.24 ;
+        RECT  146.112 0 146.136 0.24 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1414,7 +1414,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.032 0 154.056 0.24 ;
+        RECT  153.504 0 153.528 0.24 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1422,7 +1422,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  160.032 0 160.056 0.24 ;
+        RECT  168.048 0 168.072 0.24 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1430,7 +1430,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.4 0 170.424 0.24 ;
+        RECT  170.448 0 170.472 0.24 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1438,7 +1438,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.44 0 193.464 0.24 ;
+        RECT  179.04 0 179.064 0.24 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1446,7 +1446,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.104 0 31.128 0.24 ;
+        RECT  31.44 0 31.464 0.24 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1454,7 +1454,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.512 0 40.536 0.24 ;
+        RECT  35.616 0 35.64 0.24 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1462,7 +1462,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.984 0 58.008 0.24 ;
+        RECT  54.048 0 54.072 0.24 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1470,7 +1470,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.512 0 64.536 0.24 ;
+        RECT  62.4 0 62.424 0.24 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1478,7 +1478,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.512 0 82.536 0.24 ;
+        RECT  79.728 0 79.752 0.24 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1486,7 +1486,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.344 0 85.368 0.24 ;
+        RECT  85.152 0 85.176 0.24 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1494,7 +1494,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.08 0 94.104 0.24 ;
+        RECT  91.056 0 91.08 0.24 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1502,7 +1502,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.896 0 106.92 0.24 ;
+        RECT  105.36 0 105.384 0.24 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1510,7 +1510,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.008 0 115.032 0.24 ;
+        RECT  117.936 0 117.96 0.24 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1518,7 +1518,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.712 0 17.736 0.24 ;
+        RECT  6.432 0 6.456 0.24 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1526,7 +1526,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.168 0 135.192 0.24 ;
+        RECT  138.144 0 138.168 0.24 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1534,7 +1534,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.592 0 146.616 0.24 ;
+        RECT  150.672 0 150.696 0.24 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1542,7 +1542,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.608 0 154.632 0.24 ;
+        RECT  157.776 0 157.8 0.24 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1550,7 +1550,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  161.568 0 161.592 0.24 ;
+        RECT  166.176 0 166.2 0.24 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1558,7 +1558,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.744 0 171.768 0.24 ;
+        RECT  171.84 0 171.864 0.24 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1566,7 +1566,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.872 0 193.896 0.24 ;
+        RECT  180.912 0 180.936 0.24 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1574,7 +1574,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.768 0 30.792 0.24 ;
+        RECT  29.328 0 29.352 0.24 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1582,7 +1582,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.496 0 44.52 0.24 ;
+        RECT  40.416 0 40.44 0.24 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1590,7 +1590,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.072 0 57.096 0.24 ;
+        RECT  57.504 0 57.528 0.24 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1598,7 +1598,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.752 0 64.776 0.24 ;
+        RECT  64.128 0 64.152 0.24 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1606,7 +1606,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.456 0 81.48 0.24 ;
+        RECT  81.312 0 81.336 0.24 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1614,7 +1614,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.112 0 86.136 0.24 ;
+        RECT  89.232 0 89.256 0.24 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1622,7 +1622,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.728 0 91.752 0.24 ;
+        RECT  97.68 0 97.704 0.24 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1638,7 +1638,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.048 0 126.072 0.24 ;
+        RECT  123.168 0 123.192 0.24 ;
     END
   END scan_out[9]
   PIN smp_data[0]
@@ -2499,31 +2499,31 @@ MACRO kainji_eq
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER LVTP ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER SLVTN ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER SLVTP ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M1 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M2 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M3 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M4 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M5 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M6 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M7 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M8 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
     LAYER M9 ;
-     RECT  0 0 197.64 131.76 ;
+     RECT  0 0 198.612 131.76 ;
   END
 END kainji_eq
 END LIBRARY
