@@ -8,52 +8,50 @@ packet and response channels of the interface document (Kainji-EQ
 interface), and 16 scan chains.
 
 Every figure names the run that produced it. These notes describe
-release 1.4, built by run r22 from an empty build folder with the flow of
-commit 4fc883f and signed off (SIGNOFF PASS). Release 1.4 has the ``SOFT``
-register at 0x02 (interface document, Registers), which release 1.3 had
-added as an ECO on release 1.2's routed database, and the mended
-burst-present and order checks. Its outline, signal pins and power grid
-are release 1.2's, whose figures come from runs r13 and r14 where run r22
-did not measure them again, except the 32 scan pins, which the chains,
-stitched anew by location, place elsewhere on the south edge. Its LEF
-gives ``clk`` as ``USE SIGNAL``, as release 1.2's did, where release 1.3's
-gave ``USE CLOCK``.
+release 1.5, built by run r23 with the flow of commit f7995af and signed
+off (SIGNOFF PASS, with every own check passing). Release 1.5 has release
+1.4's netlist, with the ``SOFT`` register at 0x02 (interface document,
+Registers) and the mended burst-present and order checks, laid out again
+in a die 0.972 um wider than release 1.4's. The macros, the power grid and
+the order and sides of the pins are as before, the ``dec_*`` pins move east
+with the edge, and the scan pins move along the south edge because the
+chains are stitched by location. Its LEF gives ``clk`` as ``USE SIGNAL``.
 
 Outline and pins
 ----------------
 
 The block is a LEF macro of class BLOCK with its origin at the lower-left
-corner of the die. The die is fixed at 197.64 x 131.76 um, and the core is
-inset by 2.16 um on every side.
+corner of the die. The die is fixed at 198.612 x 131.76 um, and the core
+is inset by 2.16 um on every side.
 
 =============================  ==============================  =========
 Figure                         Value                           Source
 =============================  ==============================  =========
-die, as floorplanned           197.64 x 131.76 um              floorplan
-die, in the LEF                197.64 x 131.76 um              run r22
-signal pins                    301                             run r22
+die, as floorplanned           198.612 x 131.76 um             floorplan
+die, in the LEF                198.612 x 131.76 um             run r23
+signal pins                    301                             run r23
 =============================  ==============================  =========
 
 Each channel has its own edge. The spans below run from the first to the
-last pin centre in the run r22 LEF, which gives the exact pin positions.
+last pin centre in the run r23 LEF, which gives the exact pin positions.
 Pins on the same layer are at least 0.24 um apart.
 
 ==========================  ======  =====  ==============================
-Pins                        Edge    Layer  Span along the edge (run r22)
+Pins                        Edge    Layer  Span along the edge (run r23)
 ==========================  ======  =====  ==============================
 ``smp_*``                   west    M4     y = 54.25 to 77.29 um
 ``dec_*``                   east    M4     y = 54.01 to 77.53 um
 ``pkt_*``, ``rsp_*``        north   M5     x = 111.61 to 128.17 um
-``clk``                     south   M5     x = 98.844 um
-``rst_n``, ``scan_en``      south   M7     x = 101.07 and 99.02 um
-``scan_in``, ``scan_out``   south   M5     x = 17.48 to 193.88 um
+``clk``                     south   M5     x = 99.324 um
+``rst_n``, ``scan_en``      south   M5     x = 97.21 and 99.37 um
+``scan_in``, ``scan_out``   south   M5     x = 6.44 to 180.92 um
 ==========================  ======  =====  ==============================
 
 The packet and response pins lie east of the delay line and west of the tap
 store. ``clk`` sits on the M5 track nearest the middle of the south edge,
 0.02 um east of it.
 
-The LEF of run r22 obstructs M1 to M9 and the LVT and SLVT implant layers
+The LEF of run r23 obstructs M1 to M9 and the LVT and SLVT implant layers
 over the whole outline, so the SoC routes no signal across the block and
 reaches it only at its pins. The block routes its own signals on M7 and
 below and keeps M8 and M9 for the power grid.
@@ -75,7 +73,7 @@ the pin by stacks of single cuts every 0.384 um, with the kit's ``VIA56``
 between M5 and M6.
 
 ====================================  ========================  ========================
-Grid                                  Run r10 (release 1.0)     Runs r13 to r22 (1.1 to 1.4)
+Grid                                  Run r10 (release 1.0)     Runs r13 to r23 (1.1 to 1.5)
 ====================================  ========================  ========================
 M9 straps, per net                    1.6 um every 5.4 um       1.95 um every 5.9 um
 M9 straps in the LEF, per net         36                        34
@@ -122,15 +120,15 @@ whose array figures are those of ``flow/power_sources.py``.
      - VDD
      - ``flow/power_sources.py``
    * - M9 straps under each pad, per net
-     - 3 or 4 (28 VDD and 26 VSS sources in runs r13 to r22, 30 and 28 in run r10)
+     - 3 or 4 (28 VDD and 26 VSS sources in runs r13 to r23, 30 and 28 in run r10)
      - ``flow/power_sources.py``
 
 The static drop budget is 3% of the supply on each rail at TT with the
-``workload`` bench activity. Fed from the pad array above, run r22 dropped
-1.63% (11.4 mV) on ``VDD``, at the clock buffer of an SRAM macro at
-(79.6, 120.2) um, and 1.56% (10.9 mV) on ``VSS``, at a clock buffer at
-(84.1, 11.3) um. Run r22 estimates the power of one instance at 82.9 mW,
-so the eight instances draw about 663 mW (see the estimates below).
+``workload`` bench activity. Fed from the pad array above, run r23 dropped
+1.47% (10.3 mV) on ``VDD``, at the clock buffer of an SRAM macro at
+(79.6, 119.1) um, and 1.44% (10.1 mV) on ``VSS``, at a clock buffer at
+(83.3, 12.4) um. Run r23 estimates the power of one instance at 83.0 mW,
+so the eight instances draw about 664 mW (see the estimates below).
 
 Clock
 -----
@@ -146,18 +144,18 @@ arrival at the registers, for which the check's mean stands in.
 Corner   Tree path,      Tree path,     Flop mean     Flop latest   ``clk`` pin
          shortest (ps)   longest (ps)   (ps)          (ps)          (fF)
 =======  ==============  =============  ============  ============  ================
-SS       234.6           303.7          304.9         334.6         13.28
-TT       176.0           228.9          225.2         248.5         13.47
-FF       142.8           186.1          179.5         199.4         13.74
+SS       219.2           318.4          325.3         349.4         14.02
+TT       167.6           239.1          240.5         258.4         14.20
+FF       138.7           193.7          191.7         206.3         14.48
 =======  ==============  =============  ============  ============  ================
 
-Tree paths (rising edge) and pin capacitance are those of the run r22
-Liberty views, and the flop arrivals are from the clock check of run r22.
+Tree paths (rising edge) and pin capacitance are those of the run r23
+Liberty views, and the flop arrivals are from the clock check of run r23.
 The clock check drives ``clk`` through the ``BUFx4_ASAP7_75t_L`` of the
 port budgets, which the Liberty views leave out. The specification limits
-the latest clock pin to 400 ps at SS, and the check measured 334.6 ps there
-(run r22). The 371 port registers lie within 24.6 ps of the mean at SS
-(limit 50 ps, run r22). The SoC should bring the clock of the flops that
+the latest clock pin to 400 ps at SS, and the check measured 349.4 ps there
+(run r23). The 371 port registers lie within 16.9 ps of the mean at SS
+(limit 50 ps, run r23). The SoC should bring the clock of the flops that
 talk to the block to about the ``clk`` pin arrival plus the mean, so that
 the budgets below hold as written.
 
@@ -203,7 +201,7 @@ name their start word on this time base.
 
 The decisions and soft values of word ``w`` leave with ``dec_valid`` pulse
 ``w + 280``, a latency of exactly 281 advancing cycles whatever the gaps in
-``smp_valid``. Every bench run measured 281 with a spread of 0 (run r22).
+``smp_valid``. Every bench run measured 281 with a spread of 0 (run r23).
 Ranging relies on this constant, so the SoC's own paths from the ADC
 gearbox to ``smp_data`` and from the decision ports to the FEC must keep a
 constant latency as well.
@@ -239,15 +237,15 @@ Scan
 ----
 
 Every flop except the two of the reset synchronizer is a scan flop, 11,056
-in run r22, in 16 chains of 691 flops from ``scan_in[i]`` to
+in run r23, in 16 chains of 691 flops from ``scan_in[i]`` to
 ``scan_out[i]``. Both ends of every chain lie on the south edge. While
 ``scan_en`` is high every clock gate passes the clock, and the SRAM macros
 neither read nor write, so shift leaves the delay line and the tap store as
 they were.
 
 The scan flop has only an inverted output, so a bit leaves a chain of odd
-length inverted, which is every chain of release 1.4. The shift simulation
-passed all 16 chains on the routed netlist (run r22, 1,482 cycles). Only
+length inverted, which is every chain of release 1.5. The shift simulation
+passed all 16 chains on the routed netlist (run r23, 1,482 cycles). Only
 the shift has been verified, and no capture patterns or fault coverage
 exist yet.
 
@@ -258,7 +256,7 @@ Hand-off views
 ``build/kainji_eq/final.odb``, one OpenROAD session a view, and
 ``flow/check_views.py`` holds the netlist and the Liberty pins to the LEF.
 ``make views-release`` copies the LEF and the three Liberty views into
-``views/``. The run r22 views passed that check, and sign-off found the
+``views/``. The run r23 views passed that check, and sign-off found the
 released views equal to those built from its database.
 
 =============  ========================  ===================================================
@@ -299,31 +297,34 @@ stand-in of 2.5 mW per ``fakeregfile_128x64`` and 0.5 mW per
   are taken 10% longer for setup and 10% shorter for hold, and their setup
   and hold times 10% longer (55 ps for the typical view's 50). The SS and
   FF Liberty views carry them wherever a path reaches the delay line or the tap store.
-* The power of 82.9 mW (run r22). It also leaves out glitch power, because
+* The power of 83.0 mW (run r23). It also leaves out glitch power, because
   the activity comes from a run without cell delays.
 * The IR drop, whose worst node lies at an SRAM macro's clock buffer.
 
 Sign-off
 --------
 
-Run r22 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
-``antenna``, ``levels``, ``faults`` and ``record`` did not apply. Its
-thinnest figures:
+Run r23 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` did not apply, and
+every own check passed. Its thinnest figures:
 
 =====================================  ==================================  ==================
-Item                                   Measured (run r22)                  Limit
+Item                                   Measured (run r23)                  Limit
 =====================================  ==================================  ==================
-setup slack at SS                      +9.5 ps in ``func``                 0
-hold slack at FF                       +8.4 ps, both modes                 0
-static IR drop                         1.63% on ``VDD``, 1.56% on ``VSS``  3%
-clock slew at TT                       50.1 ps                             60 ps
-flop skew (own check)                  55.6 ps at SS, 41.9 at TT,          60 ps
-                                       35.0 at FF
+setup slack at SS                      +5.2 ps in ``func``                 0
+hold slack at FF                       +8.9 ps, both modes                 0
+static IR drop                         1.47% on ``VDD``, 1.44% on ``VSS``  3%
+clock slew at TT                       45.6 ps                             60 ps
+flop skew (own check)                  45.8 ps at SS, 34.4 at TT,          60 ps
+                                       28.1 at FF
+macro lead at SS (own check)           5.0 to 69.5 ps                      -30 to 70 ps
 =====================================  ==================================  ==================
 
-Hold inside the block has 8.4 ps to spare at FF, after 8 ps of hold
-uncertainty, on a flop of ``u_mlse.u_block`` that the ECO stage put behind
-two clock buffers to bring its early leaf in line with the rest. A flat
+Hold inside the block has 8.9 ps to spare at FF, after 8 ps of hold
+uncertainty, on the scan input of a flop of ``u_mlse.u_block`` that the ECO
+stage put behind a clock buffer to bring its early leaf in line with the
+rest. Setup at SS has 5.2 ps, from ``u_pkt_decoder.data1[0]`` to
+``u_burst_ctrl.prev_last[21]``. A flat
 timing of the SoC with this block's netlist and SPEF can read hold a few
 picoseconds worse than the block alone. The block's ECO stage mends every
 endpoint under 10 ps on its own extracted wires before its last route, to
@@ -334,8 +335,8 @@ Some checks were limited by the kit or left parts out:
 * The kit has no antenna rules, so antenna was not checked.
 * The kit has no LVS deck. Metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
-* The DRC deck ran on 56 of the die's 280 windows, and 36,775 markers in 17
-  rules that stock blocks break as well were not judged (run r22).
+* The DRC deck ran on 56 of the die's 280 windows, and 36,580 markers in 18
+  rules that stock blocks break as well were not judged (run r23).
 * Equivalence with the RTL was checked with ``scan_en`` low only, and in
   the ``rtl`` check 4 of 34,214 compare points rest on 20,000 random
-  cycles (run r22).
+  cycles (run r23).

@@ -58,9 +58,12 @@ r21    18ec8d2  ECO SLVT fix    +7.5      0         +7.1      0         0      8
 r22    08e90a5  global route    -3.2      -11.0     +11.2     0         n/a    85,253      release 1.4, new layout
 r22    08e90a5  ECO reroute     +4.1      0         +8.8      0         0      85,288      sign-off, clock slew fails
 r22    4fc883f  ECO reroute     +9.5      0         +8.4      0         0      85,313      sign-off, SIGNOFF PASS
+r23    f7995af  global route    -9.4      -33.2     +10.4     0         n/a    85,237      release 1.5, wider die
+r23    f7995af  detailed route  +2.7      0         +5.3      0         0      85,237      flow extraction
+r23    f7995af  ECO reroute     +5.2      0         +8.9      0         0      85,378      sign-off, SIGNOFF PASS
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
-Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07).
+Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07); release 1.4's netlist 193.32 x 127.44 um, 53.2% (r22), and 194.29 x 127.44 um, 52.9% (r23).
 
 From run r06 on, timing in this table is sign-off's, on extracted parasitics
 at every corner, and the DRC column is the router's marker count, except
@@ -121,3 +124,9 @@ timing at global route; the second and third are sign-off's on the first
 and the final database. The final ECO stage, of commit 4fc883f, reran from
 the saved routed database with buffers on one slow and 13 early clock
 leaves.
+
+Run r23 built release 1.5, release 1.4's netlist in a die 0.972 um wider,
+from the floorplan on (``runs/r23-release-1.5.rst``). Its first row is the
+flow's own timing at global route, its second the flow's extraction of the
+routed database before the ECO stage, and its third sign-off's on the
+final database.

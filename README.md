@@ -11,55 +11,65 @@ one clock at 1.0 GHz and five SRAM macros.
 
 ![Layout of kainji_eq](doc/img/layout.png)
 
-Routed block streamed to GDS, run r22: the five SRAM macros (dark) with the delay line's two ranks facing across a 24 um channel and the tap store on the north edge, standard cells under the M8/M9 meshes (light). `flow/plot_layout.py` draws it (`make layout-picture`), and `flow/plot_place.py` draws the placement of the same run by unit with a legend (`make picture`, `doc/img/place.svg`).
+Routed block streamed to GDS, run r23: the five SRAM macros (dark) with the delay line's two ranks facing across a 24 um channel and the tap store on the north edge, standard cells under the M8/M9 meshes (light). `flow/plot_layout.py` draws it (`make layout-picture`), and `flow/plot_place.py` draws the placement of the same run by unit with a legend (`make picture`, `doc/img/place.svg`).
 
 ## Targets and results
 
-The figures below come from run r22 (`runs/r22-release-1.4.rst`). It
-built release 1.4 from an empty build folder, with the RTL and constraints
-of commit 08e90a5 and the ECO stage of commit 4fc883f (which reran from the
-saved routed database), and signed it off with `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` in the same checkout at commit 90319cb. The views
-that it released and the sign-off record are in commit c7f1647.
+The figures below come from run r23 (`runs/r23-release-1.5.rst`). It
+built release 1.5 with `make final THREADS=12` at commit f7995af, from the
+floorplan on (synthesis and scan insertion were those of run r22, whose
+inputs are unchanged), and signed it off with `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` in the same checkout. The views that it released
+and the sign-off record are in commit 134a325.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 16 symbols per advancing cycle | 16 in every bench run | r22 |
-| latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | r22 |
-| recall and writeback | within 24 advancing cycles of guard | 1 in the workload run, at most 8 over all runs | r22 |
-| bench on RTL and netlists | every run matches the model | 15 of 15 bench runs, 24 of 24 gate-level runs | r22 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | r22 |
-| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | r22 |
-| setup at SS, 1.0 GHz, 5% OCV (10% on the macros' delays and checks), 30 ps | met at sign-off | +9.5 ps in `func`, +870.6 ps in `shift` | r22 |
-| hold, 8 ps | met at sign-off | +8.4 ps at FF (`u_mlse.u_block`), both modes | r22 |
-| port skew | within 50 ps of the mean flop arrival | 24.6 ps at SS | r22 |
-| clock slew at TT | at most 60 ps | 50.1 ps | r22 |
-| flop skew (own check) | at most 60 ps at SS, TT and FF | 55.6, 41.9 and 35.0 ps | r22 |
-| macro lead (own check) | -30 to 70 ps | -4.6 to 33.1 ps at SS | r22 |
-| insertion delay | at most 400 ps at SS | 334.6 ps | r22 |
-| routing | no marker, no short | 0 markers | r22 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | r22 |
-| static IR drop | at most 3% per rail | VDD 1.63%, VSS 1.56% | r22 |
-| equivalence with the RTL | proved | `rtl` and `equiv` pass | r22 |
-| size | about 50,000 placed cells | 85,313 cells, see below | r22 |
-| scan | 16 chains, every flop but the synchronizer | 11,056 flops in 16 chains of 691, shift simulation passes | r22 |
-| clock-gated flops | at least 85% | 98.99% | r22 |
-| SLVT share | at most 32% of cells | 0.87% | r22 |
-| fill and decap (own check) | rows full, at least 75% of the fill in decaps | 88.4% | r22 |
-| floorplan | 1.5:1 die within 0.5%, at most 26,600 um2, 52% at floorplan | 197.64 x 131.76 um, 1.5000:1, 26,041 um2; 53.2% at floorplan (open) | r22 |
-| power | reported | 82.9 mW on the `workload` run (estimate, typical-only macro views) | r22 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | r22 |
+| throughput | 16 symbols per advancing cycle | 16 in every bench run | r23 |
+| latency | at most 300 advancing cycles, constant | 281 in every run, spread 0 | r23 |
+| recall and writeback | within 24 advancing cycles of guard | 1 in the workload run, at most 8 over all runs | r23 |
+| bench on RTL and netlists | every run matches the model | 15 of 15 bench runs, 24 of 24 gate-level runs | r23 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | r23 |
+| coverage | 90% of lines and branches | 100% and 100% (one exclusion) | r23 |
+| setup at SS, 1.0 GHz, 5% OCV (10% on the macros' delays and checks), 30 ps | met at sign-off | +5.2 ps in `func`, +876.3 ps in `shift` | r23 |
+| hold, 8 ps | met at sign-off | +8.9 ps at FF (`u_mlse.u_block`), both modes | r23 |
+| port skew | within 50 ps of the mean flop arrival | 16.9 ps at SS | r23 |
+| clock slew at TT | at most 60 ps | 45.6 ps | r23 |
+| flop skew (own check) | at most 60 ps at SS, TT and FF | 45.8, 34.4 and 28.1 ps | r23 |
+| macro lead (own check) | -30 to 70 ps | 5.0 to 69.5 ps at SS | r23 |
+| insertion delay | at most 400 ps at SS | 349.4 ps | r23 |
+| routing | no marker, no short | 0 markers | r23 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | r23 |
+| static IR drop | at most 3% per rail | VDD 1.47%, VSS 1.44% | r23 |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass | r23 |
+| size | about 50,000 placed cells | 85,378 cells, see below | r23 |
+| scan | 16 chains, every flop but the synchronizer | 11,056 flops in 16 chains of 691, shift simulation passes | r23 |
+| clock-gated flops | at least 85% | 98.99% | r23 |
+| SLVT share | at most 32% of cells | 0.92% | r23 |
+| fill and decap (own check) | rows full, at least 75% of the fill in decaps | 88.5% | r23 |
+| floorplan | 1.5:1 die within 0.5%, at most 26,600 um2, 52% at floorplan | 198.612 x 131.76 um, 1.5074:1, 26,169 um2; 52.9% at floorplan | r23 |
+| power | reported | 83.0 mW on the `workload` run (estimate, typical-only macro views) | r23 |
+| sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, every own check passes | r23 |
 
 The plan estimated about 50,000 cells. With `FFE_TAPS = 3` the corrected
 plan is about 84,000, because the detector alone is about 42,600 cells
-(`runs/r01-first-synthesis.rst`); r22 places 85,313.
+(`runs/r01-first-synthesis.rst`); r23 places 85,378.
 
 ## Releases
 
-Release 1.4 is a new layout of the whole block. It keeps release 1.3's
-function, the soft-value scale register `SOFT` at 0x02 (field `[1:0]`,
-reset 2, soft magnitude `min(15, |D| >> (1 + k))`), now synthesized with
-the rest, and mends three faults:
+Release 1.5 lays out release 1.4's netlist again in a die 0.972 um wider,
+198.612 x 131.76 um, so that cells and macros fill 52.9% of the core at
+floorplan, within one point of the 52% target. Function, registers,
+constraints, macro positions, the power grid and the order and sides of the
+pins are release 1.4's. The `dec_*` pins move east with the edge, the scan
+pins move along the south edge, and the clock tree, routing and views are
+new. Release 1.4's views are in the history of `views/` at commit ccbd583.
+
+Release 1.4 (run r22) was a new layout of the whole block. Its sign-off
+gave SIGNOFF PASS, but it was not signed off, because its netlist filled
+53.2% of its core at floorplan. It keeps release 1.3's function, the
+soft-value scale register `SOFT` at 0x02 (field `[1:0]`, reset 2, soft
+magnitude `min(15, |D| >> (1 + k))`), now synthesized with the rest, and
+mends three faults:
 
 * The burst-present check took a quiet line, a line with an offset or a
   noisy line for a burst, because a match was the sign of the trainer
@@ -76,9 +86,8 @@ the rest, and mends three faults:
   raise them by 10% as well as the macros' delays, and timing was closed
   with them.
 
-The outline, the power grid and every pin but the 32 scan pins are release
-1.2's. The layout is new, so release 1.4's views replace release 1.2's
-under `views/`. Note for software: from release 1.4 on, an unused grant
+Its outline, power grid and every pin but the 32 scan pins were release
+1.2's. Note for software: from release 1.4 on, an unused grant
 leaves `STATUS[6]` set and counts as absent in `BURSTS`, where release 1.3
 could count it as a writeback, and an announcement with a lead up to 2^23
 made during a burst is accepted when it ends after that burst.
@@ -129,21 +138,12 @@ Release 1.0 was commit 90997eb (run r10), not signed off.
 
 ## Status
 
-Release 1.4 is **signed off**. Run r22's `make signoff` gave SIGNOFF PASS
+Release 1.5 is **signed off**. Run r23's `make signoff` gave SIGNOFF PASS
 with 29 checks passing (`frozen`, `antenna`, `levels`, `faults` and
 `record` do not apply), and every own check passed: scan shift of 16
 chains, the four-state reset run, gated-flop and SLVT shares, flop skew,
 insertion and macro lead at SS, TT and FF, and the floorplan, fill and
-decap check on the routed database. Its first final database had failed
-sign-off's clock slew (93.8 ps at TT on five flops) and the own flop skew
-(82.3 ps at SS), and the ECO stage now buffers slow and early clock leaves
-(`runs/r22-release-1.4.rst`).
-
-One own target stays open, with its row in `signoff/pending`: the netlist
-fills 53.2% of the fixed core at floorplan, against 52% within one point.
-The outline was fixed at RTL freeze from release 1.2's netlist, and the
-soft-value scale and the present check fill the rest. The floorplan check
-prints it as OPEN, and placement, routing and timing closed in that core.
+decap check on the routed database. `signoff/pending` is empty.
 
 Closed: the specification and interface, the bit-exact reference model,
 the RTL of every unit at full size, the self-checking bench (15 runs
@@ -155,8 +155,16 @@ views.
 
 Weaknesses that stay open (none fails a check):
 
-* Hold at FF is +8.4 ps at sign-off. A flat timing of the block inside the SoC may read hold a few
-  picoseconds worse than the block alone.
+* Hold at FF is +8.9 ps at sign-off. A flat timing of the block inside the
+  SoC may read hold a few picoseconds worse than the block alone.
+* Setup at SS has 5.2 ps to spare, and the earliest SRAM macro clock leads
+  the mean flop arrival by 69.5 ps at SS, against a window of -30 to 70 ps
+  (run r23).
+* The routed block reads 104.9 ps of flop skew at SS, mostly from one
+  early branch of `u_mlse.u_block` slice 3 that the clock-tree stage
+  builds. The ECO stage brings it and 11 smaller leaves within 58 ps of
+  the latest flop with 22 buffers, sized by a rule of one `BUFx12` for
+  each 15 ps short rather than timed one by one (run r23).
 * The ECO stage reroutes the whole block for any repair. The router cannot
   keep the unchanged wiring: on r12's routed database with nothing changed
   it met about 800 markers and stopped with DRT-1231 on an untouched scan
@@ -199,7 +207,7 @@ stage and the full sign-off run only in `make signoff`, never in CI.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the floorplan, share and clock checks, GDS and view scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list; `kainji_eq_eco*.toml` is release 1.3's ECO configuration |
 | `doc/` | specification, interface, integration notes, design review |
-| `views/` | released LEF and Liberty views of release 1.4; `views/1.3` holds release 1.3's |
+| `views/` | released LEF and Liberty views of release 1.5; `views/1.3` holds release 1.3's |
 | `runs/` | runs table and run records |
 | `eco/` | release 1.3's ECO on release 1.2's database: patches, design file and the ECO stage's scripts, run at commit aae3175 and no longer part of the build or CI |
 
