@@ -116,4 +116,5 @@ What stays open
 * The comment over the skew buffers in ``flow/eco.tcl`` gives run r22's
   slack at the moved flops. This run's slack there before the buffers was
   not measured.
-* CI was not timed on an idle machine for this commit.
+* CI of a clean clone of commit dba81ba passed in 1,536 s on an otherwise
+  idle machine (synthesis 457 s, placement 811 s), over the 20-minute aim.

@@ -183,14 +183,12 @@ Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
 CI (`.ci/run`) runs `make -j6 test THREADS=12`. A clean clone of commit
-cec8edc passed in 1,365 s with an empty HOME on an otherwise idle machine,
-about three minutes over the 20-minute aim. The flow to the repaired
-database binds it (synthesis 375 s, power grid 68 s, placement 751 s,
-repair 74 s), and every bench target ends during placement. Clones of
-commits 79e5711 and 90319cb passed in 1,322 and 1,414 s at the lowest
-priority beside run r22. Since release 1.4,
-`make test` no longer checks release 1.3's patched copy. The flow's ECO
-stage and the full sign-off run only in `make signoff`, never in CI.
+dba81ba passed in 1,536 s with an empty HOME on an otherwise idle machine,
+over the 20-minute aim. The flow to the repaired database binds it
+(synthesis 457 s, power grid 84 s, placement 811 s, repair 70 s), and every
+bench target ends during placement. `make test` does not check release
+1.3's patched copy. The flow's ECO stage and the full sign-off run only in
+`make signoff`, never in CI.
 
 ## Layout of the repository
 
