@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/kainji_eq.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test model-check cases cases-check unit prove-check corner-check bench mutants early layout-check power-sources picture worst-paths clean signoff
+.PHONY: all test model-check cases cases-check unit prove-check corner-check pin-spacing-check bench mutants early layout-check power-sources picture worst-paths clean signoff
 
 all: repair
 
@@ -24,7 +24,7 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x README.md -x prove_cone -x corner_check tests/cases $(BUILD)/cases
+	diff -r -q -x README.md -x prove_cone -x corner_check -x pin_spacing tests/cases $(BUILD)/cases
 
 # unit benches
 unit:
@@ -36,6 +36,10 @@ prove-check:
 
 corner-check:
 	sh tests/corner_check/run.sh $(BUILD)/corner-check
+
+# self-test of the views' pin spacing check on two hand-written LEFs
+pin-spacing-check:
+	PYTHON=$(PYTHON) sh tests/pin_spacing/run.sh $(BUILD)/pin-spacing-check
 
 # sign-off groups
 bench:
@@ -67,7 +71,7 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 # at once, and the sign-off benches beside it run at a lower priority, so that they take only the
 # cores that the flow leaves.
 test: BENCH_NICE = nice -n 10
-test: early layout-check model-check cases-check unit four-state bench mutants
+test: early layout-check model-check cases-check pin-spacing-check unit four-state bench mutants
 
 clean:
 	rm -rf $(BUILD)/kainji_eq $(BUILD)/signoff-* $(BUILD)/cases $(BUILD)/unit $(BUILD)/scan-sim $(BUILD)/four-state

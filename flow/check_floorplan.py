@@ -18,6 +18,8 @@ MAX_DIE_AREA_UM2 = 26600
 HALO_UM = 2.0
 MIN_ROW_UM = 14.0
 CLOCK_OFFSET_UM = 1.0
+# the pin pitch that the integration notes promise the SoC, centre to centre on one layer
+PIN_PITCH_UM = 0.24
 MAX_SLVT_SHARE = 0.32
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
@@ -203,9 +205,38 @@ def check_pins(block):
                     wrong.append(f"{name} on {box.getTechLayer().getName()}")
     report("pins", not wrong, f"layers {' '.join(sorted(layers))}" + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
 
+    check_pin_spacing(block)
+
     clock_box = block.findBTerm("clk").getBPins()[0].getBoxes()[0]
     offset = um(block, (clock_box.xMin() + clock_box.xMax()) / 2 - (die.xMin() + die.xMax()) / 2)
     report("clock pin", abs(offset) <= CLOCK_OFFSET_UM, f"{offset:+.2f} um from the middle of the south edge")
+
+
+def check_pin_spacing(block):
+    """Every two signal pins on one layer are at least a pin pitch apart, centre to centre."""
+    pitch = round(PIN_PITCH_UM * block.getDbUnitsPerMicron())
+    layers = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layers.setdefault(box.getTechLayer().getName(), []).append(
+                    (box.xMin() + box.xMax(), box.yMin() + box.yMax(), bterm.getName()))
+    close = []
+    for layer, centres in sorted(layers.items()):
+        # doubled coordinates, so that a centre stays whole
+        centres.sort()
+        for i, (x, y, name) in enumerate(centres):
+            for other_x, other_y, other in centres[i + 1:]:
+                if other_x - x >= 2 * pitch:
+                    break
+                if other != name and (other_x - x) ** 2 + (other_y - y) ** 2 < (2 * pitch) ** 2:
+                    distance = ((other_x - x) ** 2 + (other_y - y) ** 2) ** 0.5 / 2
+                    close.append(f"{name} and {other} on {layer} {um(block, distance):.3f} um")
+    report("pin spacing", bool(layers) and not close,
+           f"{sum(len(c) for c in layers.values())} pins, at least {PIN_PITCH_UM} um apart on each layer"
+           + (f"; closer: {', '.join(close[:4])}" if close else ""))
 
 
 def check_supply(block):

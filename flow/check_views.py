@@ -7,6 +7,8 @@ import sys
 
 DESIGN = "kainji_eq"
 MACROS = ["fakeram_256x64", "fakeregfile_128x64"]
+# the pin pitch that the integration notes promise the SoC, centre to centre on one layer, in nm
+PIN_PITCH_NM = 240
 failures = 0
 
 
@@ -39,6 +41,46 @@ def lef_pins(text):
         else:
             signal[name] = direction
     return signal, supply
+
+
+def lef_pin_centres(text):
+    """Centres of the signal pins' shapes by layer, in nm doubled so that they stay whole."""
+    layers = {}
+    macro = re.search(rf"^MACRO {DESIGN}\n(.*?)^END {DESIGN}", text, re.M | re.S)
+    if not macro:
+        return layers
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", macro.group(1), re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        layer = None
+        for line in body.splitlines():
+            if found := re.match(r"\s*LAYER (\S+) ;", line):
+                layer = found.group(1)
+            elif found := re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line):
+                x0, y0, x1, y1 = (round(1000 * float(value)) for value in found.groups())
+                layers.setdefault(layer, []).append((x0 + x1, y0 + y1, name))
+            elif line.split() and line.split()[0] not in ("DIRECTION", "USE", "PORT", "END", "SHAPE"):
+                layers.setdefault(None, []).append((0, 0, f"{name}: unread line {line.strip()}"))
+    return layers
+
+
+def check_pin_spacing(layers):
+    unread = [name for _, _, name in layers.pop(None, [])]
+    close = []
+    for layer, centres in sorted(layers.items()):
+        centres.sort()
+        for i, (x, y, name) in enumerate(centres):
+            for other_x, other_y, other in centres[i + 1:]:
+                if other_x - x >= 2 * PIN_PITCH_NM:
+                    break
+                if other != name and (other_x - x) ** 2 + (other_y - y) ** 2 < (2 * PIN_PITCH_NM) ** 2:
+                    distance = ((other_x - x) ** 2 + (other_y - y) ** 2) ** 0.5 / 2000
+                    close.append(f"{name} and {other} on {layer} {distance:.3f} um")
+    count = sum(len(centres) for centres in layers.values())
+    report("  pin spacing", count > 0 and not close and not unread,
+           f"{count} pin shapes, at least {PIN_PITCH_NM / 1000} um apart on each layer"
+           + (f"; closer: {', '.join(close[:4])}" if close else "")
+           + (f"; {', '.join(unread[:2])}" if unread else ""))
 
 
 # A bus states its direction once, ahead of its bits.
@@ -94,6 +136,7 @@ def main():
     report(os.path.basename(sys.argv[1]), bool(signal and size),
            f"macro {DESIGN}, {' x '.join(size.groups()) if size else 'no size'} um, "
            f"{len(signal)} signal pins, supplies {sorted(supply)}")
+    check_pin_spacing(lef_pin_centres(lef))
 
     for path in sys.argv[2:]:
         name = os.path.basename(path)

@@ -109,12 +109,12 @@ proc clock_slew_buffers {block} {
   puts "eco clock: $count leaf buffers"
 }
 
-# Buffers on early clock leaves. The tree of run r22 put five flops of u_mlse.u_block slice 3
-# 20 ps ahead of every other flop, and a dozen small leaves of u_mlse.u_block and u_ffe.u_window
-# up to 8 ps ahead of the rest, for 82 ps of flop skew at SS. Each leaf net with a flop earlier
-# than the latest flop less the target gets buffers in series ahead of its flops, one for each
-# 15 ps short, which is less than a BUFx12 adds at SS. The flops of those leaves have 160 ps or
-# more of setup slack at their outputs and 50 ps or more of hold slack at their inputs.
+# Buffers on early clock leaves. The clock tree stage can leave a few small leaves so far ahead of
+# the latest flop that the flop skew passes its target, and no setup or hold repair mends skew.
+# Each leaf net with a flop earlier than the latest flop less the target gets buffers in series
+# ahead of its flops, one for each 15 ps short, which is less than a BUFx12 adds at SS. The later
+# clock takes setup slack from the paths that leave those flops and gives it to the paths that
+# reach them, and the setup and hold repairs that follow mend whichever of them it breaks.
 proc clock_skew_buffers {block} {
   set dbu [$block getDbUnitsPerMicron]
   set cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]

@@ -202,6 +202,10 @@ set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] -region bottom:*
 set clk_x [expr {round(($die_width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.240} -force_to_die_boundary
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.2
+# The placer's minimum distance holds only among the pins that it places, so the edge is closed to
+# it for one pin pitch (0.24 um, five M5 tracks) either side of the clock pin.
+set pin_pitch 0.24
+set clk_keepout [format "bottom:%.3f-%.3f" [expr {$clk_x - $pin_pitch + 0.001}] [expr {$clk_x + $pin_pitch - 0.001}]]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.2 -exclude $clk_keepout
 
 write_db $build_dir/floorplan.odb
