@@ -1374,7 +1374,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.2 0 97.224 0.084 ;
+        RECT  96.96 0 96.984 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -1382,7 +1382,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.36 0 99.384 0.084 ;
+        RECT  99.6 0 99.624 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1390,7 +1390,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  7.152 0 7.176 0.24 ;
+        RECT  9.216 0 9.24 0.24 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1398,7 +1398,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.096 0 132.12 0.24 ;
+        RECT  127.776 0 127.8 0.24 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1406,7 +1406,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.112 0 146.136 0.24 ;
+        RECT  151.2 0 151.224 0.24 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1414,7 +1414,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.504 0 153.528 0.24 ;
+        RECT  154.848 0 154.872 0.24 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1422,7 +1422,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.048 0 168.072 0.24 ;
+        RECT  164.352 0 164.376 0.24 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1430,7 +1430,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.448 0 170.472 0.24 ;
+        RECT  173.568 0 173.592 0.24 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1438,7 +1438,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  179.04 0 179.064 0.24 ;
+        RECT  194.208 0 194.232 0.24 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1446,7 +1446,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.44 0 31.464 0.24 ;
+        RECT  25.728 0 25.752 0.24 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1454,7 +1454,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.616 0 35.64 0.24 ;
+        RECT  38.592 0 38.616 0.24 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1462,7 +1462,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.048 0 54.072 0.24 ;
+        RECT  53.472 0 53.496 0.24 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1470,7 +1470,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.4 0 62.424 0.24 ;
+        RECT  63.936 0 63.96 0.24 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1478,7 +1478,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.728 0 79.752 0.24 ;
+        RECT  83.52 0 83.544 0.24 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1486,7 +1486,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.152 0 85.176 0.24 ;
+        RECT  87.264 0 87.288 0.24 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1494,7 +1494,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.056 0 91.08 0.24 ;
+        RECT  95.616 0 95.64 0.24 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1502,7 +1502,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.36 0 105.384 0.24 ;
+        RECT  113.808 0 113.832 0.24 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1510,7 +1510,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.936 0 117.96 0.24 ;
+        RECT  116.16 0 116.184 0.24 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1518,7 +1518,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  6.432 0 6.456 0.24 ;
+        RECT  7.968 0 7.992 0.24 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1526,7 +1526,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.144 0 138.168 0.24 ;
+        RECT  134.88 0 134.904 0.24 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1534,7 +1534,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.672 0 150.696 0.24 ;
+        RECT  152.592 0 152.616 0.24 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1542,7 +1542,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.776 0 157.8 0.24 ;
+        RECT  155.424 0 155.448 0.24 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1550,7 +1550,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  166.176 0 166.2 0.24 ;
+        RECT  164.592 0 164.616 0.24 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1558,7 +1558,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.84 0 171.864 0.24 ;
+        RECT  175.152 0 175.176 0.24 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1566,7 +1566,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.912 0 180.936 0.24 ;
+        RECT  193.008 0 193.032 0.24 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1574,7 +1574,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.328 0 29.352 0.24 ;
+        RECT  30.816 0 30.84 0.24 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1582,7 +1582,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.416 0 40.44 0.24 ;
+        RECT  40.224 0 40.248 0.24 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1590,7 +1590,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.504 0 57.528 0.24 ;
+        RECT  56.592 0 56.616 0.24 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1598,7 +1598,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.128 0 64.152 0.24 ;
+        RECT  70.704 0 70.728 0.24 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1606,7 +1606,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.312 0 81.336 0.24 ;
+        RECT  83.04 0 83.064 0.24 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1614,7 +1614,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.232 0 89.256 0.24 ;
+        RECT  85.152 0 85.176 0.24 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1622,7 +1622,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.68 0 97.704 0.24 ;
+        RECT  97.44 0 97.464 0.24 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1630,7 +1630,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.128 0 112.152 0.24 ;
+        RECT  115.776 0 115.8 0.24 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1638,7 +1638,7 @@ MACRO kainji_eq
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.168 0 123.192 0.24 ;
+        RECT  127.008 0 127.032 0.24 ;
     END
   END scan_out[9]
   PIN smp_data[0]
