@@ -8,14 +8,16 @@ packet and response channels of the interface document (Kainji-EQ
 interface), and 16 scan chains.
 
 Every figure names the run that produced it. These notes describe
-release 1.5, built by run r23 with the flow of commit f7995af and signed
-off (SIGNOFF PASS, with every own check passing). Release 1.5 has release
+release 1.6, built by run r24 with the flow of commit 18eaa40 and signed
+off (SIGNOFF PASS, with every own check passing). Release 1.6 has release
 1.4's netlist, with the ``SOFT`` register at 0x02 (interface document,
-Registers) and the mended burst-present and order checks, laid out again
-in a die 0.972 um wider than release 1.4's. The macros, the power grid and
-the order and sides of the pins are as before, the ``dec_*`` pins move east
-with the edge, and the scan pins move along the south edge because the
-chains are stitched by location. Its LEF gives ``clk`` as ``USE SIGNAL``.
+Registers) and the mended burst-present and order checks, in release
+1.5's die. The macros, the power grid and the pins of the west, east and
+north edges are release 1.5's. On the south edge ``clk`` keeps its place,
+and ``rst_n``, ``scan_en`` and the 32 scan pins are placed so that every
+pin is at least one pin pitch from ``clk`` and from every other pin on its
+layer; the scan pins lie below the ends of the chains, which are stitched
+by location. Its LEF gives ``clk`` as ``USE SIGNAL``.
 
 Outline and pins
 ----------------
@@ -28,30 +30,32 @@ is inset by 2.16 um on every side.
 Figure                         Value                           Source
 =============================  ==============================  =========
 die, as floorplanned           198.612 x 131.76 um             floorplan
-die, in the LEF                198.612 x 131.76 um             run r23
-signal pins                    301                             run r23
+die, in the LEF                198.612 x 131.76 um             run r24
+signal pins                    301                             run r24
 =============================  ==============================  =========
 
 Each channel has its own edge. The spans below run from the first to the
-last pin centre in the run r23 LEF, which gives the exact pin positions.
-Pins on the same layer are at least 0.24 um apart.
+last pin centre in the run r24 LEF, which gives the exact pin positions.
+Every two pins on the same layer are at least 0.24 um apart, centre to
+centre, ``clk`` included; ``flow/check_views.py`` holds the LEF to that.
 
 ==========================  ======  =====  ==============================
-Pins                        Edge    Layer  Span along the edge (run r23)
+Pins                        Edge    Layer  Span along the edge (run r24)
 ==========================  ======  =====  ==============================
 ``smp_*``                   west    M4     y = 54.25 to 77.29 um
 ``dec_*``                   east    M4     y = 54.01 to 77.53 um
 ``pkt_*``, ``rsp_*``        north   M5     x = 111.61 to 128.17 um
 ``clk``                     south   M5     x = 99.324 um
-``rst_n``, ``scan_en``      south   M5     x = 97.21 and 99.37 um
-``scan_in``, ``scan_out``   south   M5     x = 6.44 to 180.92 um
+``rst_n``, ``scan_en``      south   M5     x = 96.972 and 99.612 um
+``scan_in``, ``scan_out``   south   M5     x = 7.98 to 194.22 um
 ==========================  ======  =====  ==============================
 
 The packet and response pins lie east of the delay line and west of the tap
 store. ``clk`` sits on the M5 track nearest the middle of the south edge,
-0.02 um east of it.
+0.02 um east of it. The nearest pins on either side of it are ``scan_en``,
+0.288 um east, and ``scan_out[7]``, 1.872 um west.
 
-The LEF of run r23 obstructs M1 to M9 and the LVT and SLVT implant layers
+The LEF of run r24 obstructs M1 to M9 and the LVT and SLVT implant layers
 over the whole outline, so the SoC routes no signal across the block and
 reaches it only at its pins. The block routes its own signals on M7 and
 below and keeps M8 and M9 for the power grid.
@@ -73,10 +77,10 @@ the pin by stacks of single cuts every 0.384 um, with the kit's ``VIA56``
 between M5 and M6.
 
 ====================================  ========================  ========================
-Grid                                  Run r10 (release 1.0)     Runs r13 to r23 (1.1 to 1.5)
+Grid                                  Run r10 (release 1.0)     Runs r13 to r24 (1.1 to 1.6)
 ====================================  ========================  ========================
 M9 straps, per net                    1.6 um every 5.4 um       1.95 um every 5.9 um
-M9 straps in the LEF, per net         36                        34
+M9 straps in the LEF, per net         36                        33
 core M8                               0.08 um                   0.14 um
 macro M8 over each M4 supply pin      0.24 um                   0.30 um
 macro halo                            2 um on every side        2 um above and below, 0.2 um at the sides
@@ -120,14 +124,14 @@ whose array figures are those of ``flow/power_sources.py``.
      - VDD
      - ``flow/power_sources.py``
    * - M9 straps under each pad, per net
-     - 3 or 4 (28 VDD and 26 VSS sources in runs r13 to r23, 30 and 28 in run r10)
+     - 3 or 4 (28 VDD and 26 VSS sources in runs r13 to r24, 30 and 28 in run r10)
      - ``flow/power_sources.py``
 
 The static drop budget is 3% of the supply on each rail at TT with the
-``workload`` bench activity. Fed from the pad array above, run r23 dropped
+``workload`` bench activity. Fed from the pad array above, run r24 dropped
 1.47% (10.3 mV) on ``VDD``, at the clock buffer of an SRAM macro at
-(79.6, 119.1) um, and 1.44% (10.1 mV) on ``VSS``, at a clock buffer at
-(83.3, 12.4) um. Run r23 estimates the power of one instance at 83.0 mW,
+(79.6, 119.1) um, and 1.47% (10.3 mV) on ``VSS``, at a clock buffer at
+(83.0, 13.0) um. Run r24 estimates the power of one instance at 83.0 mW,
 so the eight instances draw about 664 mW (see the estimates below).
 
 Clock
@@ -144,18 +148,18 @@ arrival at the registers, for which the check's mean stands in.
 Corner   Tree path,      Tree path,     Flop mean     Flop latest   ``clk`` pin
          shortest (ps)   longest (ps)   (ps)          (ps)          (fF)
 =======  ==============  =============  ============  ============  ================
-SS       219.2           318.4          325.3         349.4         14.02
-TT       167.6           239.1          240.5         258.4         14.20
-FF       138.7           193.7          191.7         206.3         14.48
+SS       226.8           320.2          327.8         351.7         13.73
+TT       170.8           239.7          242.4         259.6         13.91
+FF       138.6           194.5          193.2         208.4         14.19
 =======  ==============  =============  ============  ============  ================
 
-Tree paths (rising edge) and pin capacitance are those of the run r23
-Liberty views, and the flop arrivals are from the clock check of run r23.
+Tree paths (rising edge) and pin capacitance are those of the run r24
+Liberty views, and the flop arrivals are from the clock check of run r24.
 The clock check drives ``clk`` through the ``BUFx4_ASAP7_75t_L`` of the
 port budgets, which the Liberty views leave out. The specification limits
-the latest clock pin to 400 ps at SS, and the check measured 349.4 ps there
-(run r23). The 371 port registers lie within 16.9 ps of the mean at SS
-(limit 50 ps, run r23). The SoC should bring the clock of the flops that
+the latest clock pin to 400 ps at SS, and the check measured 351.7 ps there
+(run r24). The 371 port registers lie within 18.7 ps of the mean at SS
+(limit 50 ps, run r24). The SoC should bring the clock of the flops that
 talk to the block to about the ``clk`` pin arrival plus the mean, so that
 the budgets below hold as written.
 
@@ -201,7 +205,7 @@ name their start word on this time base.
 
 The decisions and soft values of word ``w`` leave with ``dec_valid`` pulse
 ``w + 280``, a latency of exactly 281 advancing cycles whatever the gaps in
-``smp_valid``. Every bench run measured 281 with a spread of 0 (run r23).
+``smp_valid``. Every bench run measured 281 with a spread of 0 (run r24).
 Ranging relies on this constant, so the SoC's own paths from the ADC
 gearbox to ``smp_data`` and from the decision ports to the FEC must keep a
 constant latency as well.
@@ -237,15 +241,15 @@ Scan
 ----
 
 Every flop except the two of the reset synchronizer is a scan flop, 11,056
-in run r23, in 16 chains of 691 flops from ``scan_in[i]`` to
+in run r24, in 16 chains of 691 flops from ``scan_in[i]`` to
 ``scan_out[i]``. Both ends of every chain lie on the south edge. While
 ``scan_en`` is high every clock gate passes the clock, and the SRAM macros
 neither read nor write, so shift leaves the delay line and the tap store as
 they were.
 
 The scan flop has only an inverted output, so a bit leaves a chain of odd
-length inverted, which is every chain of release 1.5. The shift simulation
-passed all 16 chains on the routed netlist (run r23, 1,482 cycles). Only
+length inverted, which is every chain of release 1.6. The shift simulation
+passed all 16 chains on the routed netlist (run r24, 1,482 cycles). Only
 the shift has been verified, and no capture patterns or fault coverage
 exist yet.
 
@@ -254,9 +258,10 @@ Hand-off views
 
 ``make views`` writes every view except the GDS from the routed database
 ``build/kainji_eq/final.odb``, one OpenROAD session a view, and
-``flow/check_views.py`` holds the netlist and the Liberty pins to the LEF.
+``flow/check_views.py`` holds the netlist and the Liberty pins to the LEF
+and the LEF's pins to the pin spacing.
 ``make views-release`` copies the LEF and the three Liberty views into
-``views/``. The run r23 views passed that check, and sign-off found the
+``views/``. The run r24 views passed that check, and sign-off found the
 released views equal to those built from its database.
 
 =============  ========================  ===================================================
@@ -297,34 +302,35 @@ stand-in of 2.5 mW per ``fakeregfile_128x64`` and 0.5 mW per
   are taken 10% longer for setup and 10% shorter for hold, and their setup
   and hold times 10% longer (55 ps for the typical view's 50). The SS and
   FF Liberty views carry them wherever a path reaches the delay line or the tap store.
-* The power of 83.0 mW (run r23). It also leaves out glitch power, because
+* The power of 83.0 mW (run r24). It also leaves out glitch power, because
   the activity comes from a run without cell delays.
 * The IR drop, whose worst node lies at an SRAM macro's clock buffer.
 
 Sign-off
 --------
 
-Run r23 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
+Run r24 ended SIGNOFF PASS with 29 checks passing; ``frozen``,
 ``antenna``, ``levels``, ``faults`` and ``record`` did not apply, and
 every own check passed. Its thinnest figures:
 
 =====================================  ==================================  ==================
-Item                                   Measured (run r23)                  Limit
+Item                                   Measured (run r24)                  Limit
 =====================================  ==================================  ==================
-setup slack at SS                      +5.2 ps in ``func``                 0
-hold slack at FF                       +8.9 ps, both modes                 0
-static IR drop                         1.47% on ``VDD``, 1.44% on ``VSS``  3%
-clock slew at TT                       45.6 ps                             60 ps
-flop skew (own check)                  45.8 ps at SS, 34.4 at TT,          60 ps
-                                       28.1 at FF
-macro lead at SS (own check)           5.0 to 69.5 ps                      -30 to 70 ps
+setup slack at SS                      +9.3 ps in ``func``                 0
+hold slack at FF                       +7.1 ps, both modes                 0
+static IR drop                         1.47% on ``VDD``, 1.47% on ``VSS``  3%
+clock slew at TT                       50.0 ps                             60 ps
+flop skew (own check)                  47.5 ps at SS, 34.6 at TT,          60 ps
+                                       29.2 at FF
+macro lead at SS (own check)           3.2 to 64.4 ps                      -30 to 70 ps
+pin spacing, one layer (own check)     0.24 um; 0.288 um from ``clk``      at least 0.24 um
 =====================================  ==================================  ==================
 
-Hold inside the block has 8.9 ps to spare at FF, after 8 ps of hold
+Hold inside the block has 7.1 ps to spare at FF, after 8 ps of hold
 uncertainty, on the scan input of a flop of ``u_mlse.u_block`` that the ECO
 stage put behind a clock buffer to bring its early leaf in line with the
-rest. Setup at SS has 5.2 ps, from ``u_pkt_decoder.data1[0]`` to
-``u_burst_ctrl.prev_last[21]``. A flat
+rest. Setup at SS has 9.3 ps, on an add-compare-select path from
+``u_mlse.g_stage[1]`` to ``u_mlse.g_stage[2]``. A flat
 timing of the SoC with this block's netlist and SPEF can read hold a few
 picoseconds worse than the block alone. The block's ECO stage mends every
 endpoint under 10 ps on its own extracted wires before its last route, to
@@ -335,8 +341,8 @@ Some checks were limited by the kit or left parts out:
 * The kit has no antenna rules, so antenna was not checked.
 * The kit has no LVS deck. Metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
-* The DRC deck ran on 56 of the die's 280 windows, and 36,580 markers in 18
-  rules that stock blocks break as well were not judged (run r23).
+* The DRC deck ran on 56 of the die's 280 windows, and 36,428 markers in 17
+  rules that stock blocks break as well were not judged (run r24).
 * Equivalence with the RTL was checked with ``scan_en`` low only, and in
   the ``rtl`` check 4 of 34,214 compare points rest on 20,000 random
-  cycles (run r23).
+  cycles (run r24).

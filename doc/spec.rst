@@ -368,7 +368,7 @@ macros flush with the north edge keep their pins on M4 tracks. One step
 more would take the die past 26,600 um2 at 1.5 to 1, so the core is made
 as wide as the 0.5% aspect tolerance allows instead. On the synthesized
 netlist after scan flop replacement, standard cells and macros fill 52.9%
-of the core (run r23), within one point of the 52% target. Clock tree, hold
+of the core (run r24), within one point of the 52% target. Clock tree, hold
 buffers and repair add about ten points of utilization on top.
 
 The four delay-line macros stand in two ranks on either side of a 24 um

@@ -61,9 +61,12 @@ r22    4fc883f  ECO reroute     +9.5      0         +8.4      0         0      8
 r23    f7995af  global route    -9.4      -33.2     +10.4     0         n/a    85,237      release 1.5, wider die
 r23    f7995af  detailed route  +2.7      0         +5.3      0         0      85,237      flow extraction
 r23    f7995af  ECO reroute     +5.2      0         +8.9      0         0      85,378      sign-off, SIGNOFF PASS
+r24    18eaa40  global route    -5.0      -8.3      +11.7     0         n/a    84,976      release 1.6, pin spacing
+r24    18eaa40  detailed route  +7.1      0         +5.9      0         0      84,976      flow extraction
+r24    18eaa40  ECO reroute     +9.3      0         +7.1      0         0      85,028      sign-off, SIGNOFF PASS
 =====  =======  ==============  ========  ========  ========  ========  =====  ==========  ======================
 
-Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07); release 1.4's netlist 193.32 x 127.44 um, 53.2% (r22), and 194.29 x 127.44 um, 52.9% (r23).
+Core area at floorplan: 187.76 x 125.28 um, 51.9% utilization (r02); with scan flops 193.81 x 129.60 um, 51.8% (r04); from the new synthesis 193.70 x 129.60 um, 51.8% (r07); release 1.4's netlist 193.32 x 127.44 um, 53.2% (r22), and 194.29 x 127.44 um, 52.9% (r23 and r24).
 
 From run r06 on, timing in this table is sign-off's, on extracted parasitics
 at every corner, and the DRC column is the router's marker count, except
@@ -130,3 +133,7 @@ from the floorplan on (``runs/r23-release-1.5.rst``). Its first row is the
 flow's own timing at global route, its second the flow's extraction of the
 routed database before the ECO stage, and its third sign-off's on the
 final database.
+
+Run r24 built release 1.6, release 1.5's netlist and die with every two
+pins on one layer at least 0.24 um apart, from the floorplan on
+(``runs/r24-release-1.6.rst``). Its rows are read as run r23's.
