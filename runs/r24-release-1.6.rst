@@ -159,4 +159,6 @@ What stays open
   buffers sized by rule.
 * Hold at FF has 7.1 ps to spare, on a flop behind those buffers.
 * CI of a clean clone of 18eaa40 passed in 1,536 s on a machine busy with
-  this run, over the 20-minute aim.
+  this run, and of b64337e (this release's documents) in 1,677 s on an
+  otherwise idle machine (synthesis 528 s, placement 866 s), both over the
+  20-minute aim.

@@ -198,11 +198,10 @@ Figures from every earlier run are in `runs/README.rst` and the run
 records.
 
 CI (`.ci/run`) runs `make -j6 test THREADS=12`. A clean clone of commit
-18eaa40 passed in 1,536 s with an empty HOME, at the lowest priority on a
-machine that ran run r24's layout beside it, over the 20-minute aim. The
-flow to the repaired database binds it (synthesis 486 s, power grid 89 s,
-placement 792 s, repair 60 s), and every bench target ends during
-placement. `make test` does not check release 1.3's patched copy. The
+b64337e passed in 1,677 s with an empty HOME on an otherwise idle machine,
+over the 20-minute aim. The flow to the repaired database binds it
+(synthesis 528 s, power grid 92 s, placement 866 s, repair 76 s), and every
+bench target ends during placement. `make test` does not check release 1.3's patched copy. The
 flow's ECO stage and the full sign-off run only in `make signoff`, never
 in CI.
 
